@@ -23,6 +23,14 @@ help:
 $(SLICE_TARGETS): slice-%:
 	$(FLOW) LEVEL=cir_slice $*
 
+# The top reads the routed slice's views unless SLICE_VIEWS = placed.
+SLICE_VIEWS ?= routed
+export SLICE_VIEWS
+
+ifeq ($(SLICE_VIEWS),routed)
+$(TOP_TARGETS): slice-views
+endif
+
 $(TOP_TARGETS): top-%:
 	$(FLOW) LEVEL=bimini_cir $*
 

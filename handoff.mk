@@ -67,7 +67,7 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 # so that a later hand-off does not take a record that was judged wrong.
 OFFSET_INPUTS := build/cir_slice/6_final.odb build/cir_slice/6_final.spef \
                  build/bimini_cir/6_final.odb build/bimini_cir/6_final.spef \
-                 build/bimini_cir/views/cir_slice_slow.lib \
+                 build/cir_slice/views/cir_slice_slow.lib \
                  checks/clock_sinks.tcl checks/clock_tree.py checks/offset_record.py
 
 build/checks/offsets.txt: $(OFFSET_INPUTS)

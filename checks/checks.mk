@@ -21,7 +21,7 @@ SLICE_NETLIST ?= build/cir_slice/6_final.v
 TOP_NETLIST   ?= build/bimini_cir/6_final.v
 SLICE_SPEF    ?= $(if $(FINAL),build/cir_slice/6_final.spef,none)
 TOP_SPEF      ?= $(if $(FINAL),build/bimini_cir/6_final.spef,none)
-VIEWS         ?= build/bimini_cir/views
+VIEWS         ?= build/cir_slice/views
 
 ODB_CHECK := openroad -python -no_splash -exit
 TCL_CHECK := openroad -no_splash -no_init -exit -threads $(CHECK_THREADS)

@@ -9,6 +9,9 @@ design = "design.json"
 # run several times as long as the slice's.
 patience = 3
 
+[vars]
+slice_views = "build/cir_slice/views"
+
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
@@ -43,11 +46,13 @@ load_ff = 10
 # Hardened slice and kit memories
 # ----------------------------------------------------------------------------
 
+# The routed slice's views. Continuous integration gives views of the placed
+# slice instead (-D slice_views=build/bimini_cir/views).
 [[macro]]
 name = "cir_slice"
-lef  = "build/bimini_cir/views/cir_slice.lef"
+lef  = "$slice_views/cir_slice.lef"
 gds  = "build/cir_slice/6_final.gds"
-lib  = { slow = "build/bimini_cir/views/cir_slice_slow.lib", typical = "build/bimini_cir/views/cir_slice_typ.lib", fast = "build/bimini_cir/views/cir_slice_fast.lib" }
+lib  = { slow = "$slice_views/cir_slice_slow.lib", typical = "$slice_views/cir_slice_typ.lib", fast = "$slice_views/cir_slice_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -23,6 +23,9 @@ test-function:
 	signoff run signoff/bimini_cir.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ci_function -j $(SIGNOFF_CORES)
 
 # Constraints of both levels before routing
-test-early: ci-place top-synth
+# The slice is not routed here, so the top reads views of the placed slice.
+test-early: ci-place
+	$(MAKE) --no-print-directory top-synth SLICE_VIEWS=placed
 	signoff run signoff/cir_slice.toml --early build/cir_slice/3_place.odb --out $(CHECK_OUT)/ci_early_slice -j $(SIGNOFF_CORES)
-	signoff run signoff/bimini_cir.toml --early build/bimini_cir/1_synth.v --out $(CHECK_OUT)/ci_early_top -j $(SIGNOFF_CORES)
+	signoff run signoff/bimini_cir.toml --early build/bimini_cir/1_synth.v -D slice_views=build/bimini_cir/views \
+	  --out $(CHECK_OUT)/ci_early_top -j $(SIGNOFF_CORES)

@@ -36,8 +36,15 @@ export BLOCKS         = cir_slice
 # Slice views
 # -----------------------------------------------------------------------------
 
-# The top writes the slice's abstract and timing models into its own folder,
-# from the placed slice, one corner to an OpenROAD session.
+# The top reads the routed slice's abstract and timing models, which the
+# slice's own views stage writes one corner to a session. Continuous
+# integration sets SLICE_VIEWS = placed and synthesizes the top against views
+# written from the placed slice instead, because it does not route the slice.
+# Synthesis reads the slice as a black box either way, so both give the same
+# netlist. The top's targets in the Makefile run the slice's views stage first.
+SLICE_VIEWS ?= routed
+
+ifeq ($(SLICE_VIEWS),placed)
 export VIEWS_DIR = build/bimini_cir/views
 SLICE_DB         = build/cir_slice/3_place.odb
 
@@ -49,6 +56,13 @@ $(VIEWS_DIR)/cir_slice_slow.lib: $(SLICE_DB) scripts/top_slice_views.tcl constra
 	    scripts/top_slice_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
+else
+export VIEWS_DIR = build/cir_slice/views
+
+$(VIEWS_DIR)/cir_slice_slow.lib:
+	@echo "bimini_cir: $@ is missing, the slice's views stage (make slice-views) writes it"
+	@exit 1
+endif
 
 build/bimini_cir/1_synth.v: $(VIEWS_DIR)/cir_slice_slow.lib
 
