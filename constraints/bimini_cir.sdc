@@ -28,11 +28,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Operation: each clock_mux passes its functional clock.
 set_case_analysis 0 [get_ports test_mode]
-# Operation: scan enables off, so flops load their functional data. This holds
-# in the flow too, because the scan data pins are timed either way, and a free
-# scan_en would be timed against core_clk into every flop of the block, a
-# path that switches only in shift at 25 MHz.
-set_case_analysis 0 [get_ports scan_en]
+# Operation: scan enables off, so flops load their functional data. The flow
+# sets FLOW_SCAN_FREE to leave scan_en free, so that its net of some 7,000
+# scan flops is buffered for slew and fanout, which repair skips on a net
+# held constant.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # Operation: scan_clk stops at each clock_mux, so hold it low to start no path there.
 set_case_analysis 0 [get_ports scan_clk]
 
@@ -103,6 +105,12 @@ set_output_delay 0.0 -clock core_clk [get_ports scan_out*]
 # In operation the chains hold still and scan_out is not read, so the scan
 # ports are static like test_mode and are bounded like the resets.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_in*]
+# scan_en is free only in the flow, for repair of its net. Sign-off holds it
+# at 0 in operation and at 1 in shift, so it has no timed path in either mode.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set_input_delay 0.0 -clock core_clk [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
 # No hold relation exists for a static input.
 set_false_path -hold -from [get_ports scan_in*]
 # Static in operation, as for scan_in.
