@@ -11,6 +11,13 @@ set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env
 # Clock muxes
 # -----------------------------------------------------------------------------
 
+# Placement held the clock muxes untouched. The tree builder must reconnect
+# their inputs, so the hold is taken off.
+set clock_muxes [get_cells -quiet -filter "ref_name =~ sg13g2_mux2_*" *_mux.u_cell]
+if {[llength $clock_muxes]} {
+  unset_dont_touch $clock_muxes
+}
+
 # A level that names clock ports in CLOCK_MUX_PORTS gets each port's clock mux
 # moved beside its pin, unless the floorplan fixed it, so that the port drives
 # a short wire and the tree starts at the edge.
@@ -60,6 +67,18 @@ if {[info exists ::env(CTS_BUFFER_DISTANCE)]} {
     set buffer_distance {}
   }
 }
+# Clock gates, clock muxes and the nets that feed them
+set gate_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+  lappend gate_roots $inst [[$inst findITerm CLK] getNet]
+}
+set mux_inputs {}
+foreach mux $clock_muxes {
+  set inst [[ord::get_db_block] findInst [get_full_name $mux]]
+  lappend mux_inputs $inst [list A0 [[$inst findITerm A0] getNet] A1 [[$inst findITerm A1] getNet]]
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -82,35 +101,65 @@ if {[info exists ::env(CLOCK_ROOT_PORT)]} {
       -buffer_name clock_root -net_name ${port}_root
   repair_clock_nets -max_wire_length 400
 }
-# A level that names a clock port in ROOT_CLOCK_GATES takes every clock gate
-# that drives a hardened block off its leaf and onto the output of the port's
-# clock mux, so the block's own insertion follows the shortest path from the
-# port. The wire from each gate to its block is then repeated.
-if {[info exists ::env(ROOT_CLOCK_GATES)]} {
-  set block [ord::get_db_block]
-  set root_net ""
-  foreach iterm [[[$block findBTerm $::env(ROOT_CLOCK_GATES)] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in {sg13g2_mux2_1 sg13g2_mux2_2}} {
-      set root_net [[$inst findITerm X] getNet]
+# The tree builder clones a clock mux whose loads lie on both sides of the
+# die and then runs a trunk from the port to both copies, ahead of either
+# mux. Each copy's tree goes back onto its mux, the mux inputs go back onto
+# the nets that fed them before the tree, and the trunk buffers that are left
+# without loads are removed.
+set block [ord::get_db_block]
+set folded 0
+foreach {mux inputs} $mux_inputs {
+  set clock_net [[$mux findITerm X] getNet]
+  foreach clone [$block getInsts] {
+    if {![string match "clone_*_[$mux getName]" [$clone getName]]} continue
+    set clone_net [[$clone findITerm X] getNet]
+    foreach iterm [$clone_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $clock_net
     }
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+    incr folded
   }
-  if {$root_net eq ""} {
-    error "$::env(ROOT_CLOCK_GATES) reaches no clock mux"
+  foreach {pin net} $inputs {
+    set iterm [$mux findITerm $pin]
+    if {[$iterm getNet] eq $net} continue
+    $iterm disconnect
+    $iterm connect $net
   }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
-    set drives_block 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $::env(BLOCKS)} {
-        set drives_block 1
+}
+if {$folded} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
       }
+      incr removed
     }
-    if {!$drives_block} continue
+  }
+  puts "clock mux copies folded: $folded"
+  repair_clock_nets -max_wire_length 400
+}
+
+# A level that sets ROOT_CLOCK_GATES puts every clock gate back on the net
+# that fed it before the tree, the output of its clock mux. The tree builder
+# takes a gate's clock pin as one more leaf and builds the gated tree below
+# it, so each gated group would otherwise sit a whole tree deeper than the
+# registers on the root. The long wires to the gates are then repeated.
+if {[info exists ::env(ROOT_CLOCK_GATES)] && $::env(ROOT_CLOCK_GATES)} {
+  set moved 0
+  foreach {inst net} $gate_roots {
     set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq $net} continue
     $clock_pin disconnect
-    $clock_pin connect $root_net
+    $clock_pin connect $net
     incr moved
   }
   puts "clock gates moved to the root: $moved"

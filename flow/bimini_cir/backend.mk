@@ -6,11 +6,11 @@
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The slice clock gates stand beside the core_clk mux at the slice column's
-# west edge. The tree builder balances them as leaves, so after the tree they
-# are moved onto the mux output, and the slices' own 1.9 to 2.2 ns of
-# insertion follows the shortest path from the port.
-export ROOT_CLOCK_GATES = core_clk
+# Every clock gate goes back onto its clock mux output after the tree, so a
+# gated group hangs from the root instead of a whole tree below a leaf. On the
+# placed top this took the longest core_clk insertion from 6.10 to 4.82 ns
+# and the shortest from 2.69 to 1.34 ns, before repair.
+export ROOT_CLOCK_GATES = 1
 
 # The smp_clk and host_clk muxes were placed among their loads, up to 320 um
 # from the pin, and the tree builder then built a trunk ahead of each mux
@@ -46,15 +46,10 @@ export GRT_CONGESTION_ITERATIONS = 10
 # clock net per round of extra iterations, three rounds in nine minutes.
 export GRT_CLOCK_DEFAULT_RULE = 1
 
-# Antenna repair after global routing stayed over ten minutes in its checker
-# on one thread, on scan_en's 6,960 pins, so the top leaves antennas to
-# sign-off's check. The block diodes above still go in.
-export SKIP_ANTENNAS = 1
-
 # The router's first iteration took six minutes and left 20,060 markers, and
-# each further one about five, so the top stops after three iterations and
-# the markers left are sign-off's routing figures.
-export DRT_END_ITERATION = 3
+# each further one about five. It runs to its own end, capped at 30
+# iterations.
+export DRT_END_ITERATION = 30
 
 # -----------------------------------------------------------------------------
 # Final
