@@ -91,7 +91,8 @@ reason = "armed is a level from core_clk, and armed_ack its echo from smp_clk"
 # FIFO words are read from the store only behind the synchronized pointers.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_sample_fifo.u_fifo.g_gated.g_entry[*].entry_word[*]_reg", "u_cmd_decoder.u_fifo.store[*]_reg",
+from   = ["u_sample_fifo.u_fifo.g_gated.g_entry[*].entry_word[*]_reg",
+          "u_cmd_decoder.u_fifo.g_gated.g_entry[*].entry_word[*]_reg",
           "u_result_path.u_fifo.g_gated.g_entry[*].entry_word[*]_reg"]
 reason = "async FIFO entries, read only after the write pointer has passed the reader's synchronizer"
 
