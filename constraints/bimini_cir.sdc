@@ -106,10 +106,13 @@ set_output_delay 0.0 -clock core_clk [get_ports scan_out*]
 # ports are static like test_mode and are bounded like the resets.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_in*]
 # scan_en is free only in the flow, for repair of its net. Sign-off holds it
-# at 0 in operation and at 1 in shift, so it has no timed path in either mode.
+# at 0 in operation and at 1 in shift, and it changes only between scan_clk
+# edges (40 ns), so the flow bounds its tree to 35 ns.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_input_delay 0.0 -clock core_clk [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    set_max_delay 35.0 -from [get_ports scan_en]
+    # Static in either mode: no hold relation.
+    set_false_path -hold -from [get_ports scan_en]
 }
 # No hold relation exists for a static input.
 set_false_path -hold -from [get_ports scan_in*]
