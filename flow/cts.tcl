@@ -67,6 +67,129 @@ if {[info exists ::env(CTS_BUFFER_DISTANCE)]} {
     set buffer_distance {}
   }
 }
+# A level that names clock ports in CLOCK_COLUMN_TAPS splits each port's mux
+# output into a west and an east tap, one for each column of logic beside the
+# slices, and the tree builder builds a tree below each tap. A single tree
+# has its root in the middle of the die, over the slices, and every sink's
+# path then crosses the slice column once or twice (6.9 ns of core_clk
+# insertion on the placed top).
+# The tree builder skips a net on which any cell of its buffer list stands,
+# so the taps are of a size that the tree itself does not use.
+set tree_nets {}
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists ::env(CLOCK_COLUMN_TAPS)]} {
+  set tree_buffers {sg13g2_buf_4 sg13g2_buf_16}
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set die    [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach port $::env(CLOCK_COLUMN_TAPS) {
+    set mux ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in {sg13g2_mux2_1 sg13g2_mux2_2}} {
+        set mux [$iterm getInst]
+      }
+    }
+    if {$mux eq ""} {
+      error "$port reaches no clock mux"
+    }
+    set root [[$mux findITerm X] getNet]
+    lassign [$mux getLocation] mux_x mux_y
+    foreach side {west east} {
+      set pins($side) {}
+      set sum_x($side) 0
+      set first($side) ""
+    }
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set side [expr {$x < $middle ? "west" : "east"}]
+      lappend pins($side) [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x($side) [expr {$sum_x($side) + $x}]
+      if {$first($side) eq ""} {
+        set first($side) $iterm
+      }
+    }
+    foreach side {west east} {
+      if {![llength $pins($side)]} continue
+      set x [expr {$sum_x($side) / double([llength $pins($side)]) / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$root getName] -load_pins $pins($side) \
+          -location [list $x [expr {$mux_y / double($dbu)}]] \
+          -buffer_name ${port}_${side}_tap -net_name ${port}_${side}
+      set tap_net [$first($side) getNet]
+      set tap($side) $tap_net
+      lappend tree_nets [$tap_net getName]
+      puts "$port $side tap: [llength $pins($side)] loads on [$tap_net getName]"
+    }
+  }
+
+  # A gate on a tap whose registers lie in both columns gets a copy in the
+  # other column, fed from that column's tap, with the same enable and test
+  # enable. Its tree would otherwise cross the slice column as well.
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $tree_nets [$clock_net getName]] < 0} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set home [expr {$gate_x < $middle ? "west" : "east"}]
+    set away {}
+    set away_x 0
+    set away_y 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {($x < $middle ? "west" : "east") ne $home} {
+        lappend away $iterm
+        set away_x [expr {$away_x + $x}]
+        set away_y [expr {$away_y + $y}]
+      }
+    }
+    if {![llength $away]} continue
+    set other [expr {$home eq "west" ? "east" : "west"}]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$other"]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {$pin eq "CLK"} {
+        [$copy findITerm CLK] connect $tap($other)
+      } else {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_$other"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $away {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$away_x / [llength $away]}] [expr {$away_y / [llength $away]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+    puts "[$inst getName]: [llength $away] registers moved to a copy in the $other column"
+  }
+  if {$copies} {
+    detailed_placement
+  }
+
+  # Every net below a gate and every other clock mux output needs its own
+  # tree, since the tree builder builds only the nets that it is given.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  foreach mux $clock_muxes {
+    set net [[[$block findInst [get_full_name $mux]] findITerm X] getNet]
+    if {[llength [$net getITerms]] > 3} {
+      lappend tree_nets [$net getName]
+    }
+  }
+  set tree_nets [lsort -unique $tree_nets]
+  puts "clock nets given to the tree builder: [llength $tree_nets]"
+  set tree_nets [list -clk_nets [join $tree_nets " "]]
+}
+
 # Clock gates, clock muxes and the nets that feed them
 set gate_roots {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -81,10 +204,10 @@ foreach mux $clock_muxes {
 
 repair_clock_inverters
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter \
     {*}$buffer_distance \
-    -no_insertion_delay -repair_clock_nets
+    -no_insertion_delay -repair_clock_nets {*}$tree_nets
 
 # A level that sets CLOCK_ROOT_PORT gets a root buffer beside that pin, so
 # that the parent drives one pin and a short wire, not the trunk to the middle

@@ -6,7 +6,14 @@
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Every clock gate goes back onto its clock mux output after the tree, so a
+# core_clk is split at its mux into a west and an east tap, one for each
+# column of logic, each with its own tree, and a gate whose registers lie in
+# both columns gets a copy in the other one. A single tree had its root over
+# the slices (placed top before repair: core_clk 0.62 to 6.95 ns, against
+# 1.34 to 4.02 ns with the taps and copies).
+export CLOCK_COLUMN_TAPS = core_clk
+
+# Every clock gate goes back onto the net that fed it before the tree, so a
 # gated group hangs from the root instead of a whole tree below a leaf. On the
 # placed top this took the longest core_clk insertion from 6.10 to 4.82 ns
 # and the shortest from 2.69 to 1.34 ns, before repair.
