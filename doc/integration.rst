@@ -8,7 +8,7 @@ bimini-cir integration notes
 bimini-cir is one UWB ranging and pulse-shape analysis channel of the analysis
 ASIC, which places four copies, one per test port. It is a hard block in IHP
 SG13G2 containing four placed copies of the correlator slice ``cir_slice`` and
-15 SRAM macros. Its outline is about 2.9 x 2.4 mm and is fixed at RTL freeze.
+15 SRAM macros. Its outline is 3,051.84 x 2,468.34 um and is fixed at RTL freeze.
 The ports, packets, records and reset behaviour are specified in the bimini-cir
 interface and register datasheet, and the design in the bimini-cir
 specification.

@@ -76,10 +76,10 @@ export ABC_CLOCK_PERIOD_PS = 7143
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline derived in the bimini_cir floorplan notes, section 2, from the slice
-# outline of 2190.72 x 540.54 um.
-export DIE_AREA          = 0 0 2851.20 2498.58
-export CORE_AREA         = 30.24 30.24 2820.96 2468.34
+# Outline derived in the specification, section 7.2, from the slice outline
+# of 2190.72 x 532.98 um and columns of 400.32 um.
+export DIE_AREA          = 0 0 3051.84 2468.34
+export CORE_AREA         = 30.24 30.24 3021.60 2438.10
 export MACRO_HALO        = 12
 export MAX_ROUTING_LAYER = TopMetal1
 

@@ -19,8 +19,8 @@ GATE_MASTERS    = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 MUX_MASTERS     = ("sg13g2_mux2_1", "sg13g2_mux2_2")
 
 SLICES          = 4
-WEST_COLUMN     = 300.0          # um, core edge to the slices' west edges
-EAST_COLUMN     = 300.0          # um, the slices' east edges to the core edge
+WEST_COLUMN     = 400.32         # um, core edge to the slices' west edges
+EAST_COLUMN     = 400.32         # um, the slices' east edges to the core edge
 CHANNEL_LIMIT   = 30.0           # um, largest plain channel between slices
 END_BAND        = 98.28          # um, rows north and south of the slice column
 ROOT_GAP        = 14.0           # um, clock root cells to the slice column

@@ -32,8 +32,8 @@ export ABC_CLOCK_PERIOD_PS = 7143
 # -----------------------------------------------------------------------------
 
 # Outline and margins are derived in "Correlator slice floorplan", section 1.
-export DIE_AREA          = 0 0 2190.72 540.54
-export CORE_AREA         = 5.76 3.78 2184.96 536.76
+export DIE_AREA          = 0 0 2190.72 532.98
+export CORE_AREA         = 5.76 3.78 2184.96 529.20
 export MACRO_GAP         = 20
 export MACRO_HALO        = 12
 export MAX_ROUTING_LAYER = Metal5
