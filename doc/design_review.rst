@@ -263,9 +263,11 @@ is fixed in the specification.
 4 Changes after the review
 ==========================
 
-One change to the architecture was made while the slice was written. It was
-worked through the same cases as the plan (four full STS segments at full
-scale, STS_W0 below and above 16, odd lane counts), and its row is below.
+One change to the architecture was made while the slice was written, and
+three more while the top was taken to layout. Each was worked through the
+cases that it touches (for DR-23 four full STS segments at full scale, STS_W0
+below and above 16 and odd lane counts, for DR-25 every load condition of a
+gated register in all twelve bench runs), and the rows are below.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,34 @@ scale, STS_W0 below and above 16, odd lane counts), and its row is below.
        full_scale.
      - passed: slice testbench, commit 7ab8fa8; bench run full_scale,
        commit 3132c4c
+   * - DR-24
+     - The top synthesizes to about 28,000 cells and places at about
+       700,000 um2, against the plan's 14,000 cells and 239,000 um2. In two
+       columns of 300 um the routed slice's abstract leaves no track over the
+       slices below TopMetal1, and global routing overflowed by 9,748.
+     - serious
+     - Each column is 400.32 um wide, which gives a die of 3,051.84 x
+       2,468.34 um and about 50% column utilization.
+     - Top global route and detailed route. Floorplan check.
+     - open until the top is routed at the new outline
+   * - DR-25
+     - In armed idle the decoder, sequencer, result path and sign store kept
+       about 2,200 flops and the whole core_clk trunk switching, which put
+       armed idle at 30.9% of full load on the placed top, against 15%.
+     - serious
+     - Gates for the settings, the per-frame registers, the sign store and
+       the record path, each enabled from a flop one cycle ahead of its first
+       load. The sample FIFO write data is held at zero outside written
+       words, and the command FIFO stores per entry.
+     - All twelve bench runs with a load coverage probe. Idle power check on
+       the final netlist.
+     - bench passed with no missed load; idle power open until the top is routed
+   * - DR-26
+     - With one core_clk tree for both columns, its root lies over the slices
+       and every sink's clock crosses the slice column once or twice (0.62 to
+       6.95 ns of insertion on the placed top).
+     - moderate
+     - core_clk is split at its mux into a west and an east tap with a tree
+       each, and a gate with registers in both columns has a copy in each.
+     - Clock insertion and skew check on the routed top. Offset record.
+     - placed top before repair 1.34 to 4.02 ns; open until the top is routed
