@@ -28,5 +28,7 @@ bimini_cir_backend       5bb9b13  bimini_cir     cts       -3.343    -880.228  -
 bimini_cir_backend       92689c6  bimini_cir     cts       -3.094    -652.578  -1.031     n/a    n/a         837,366
 bimini_cir_backend       a1e0039  bimini_cir     grt       -1.891    -184.609  -0.172     755    n/a         854,296
 bimini_cir_backend       4f76391  bimini_cir     signoff   -1.788    -236.9    -0.138     755    not run     854,296
+bimini_cir_place_timing  b026c54  bimini_cir     place     -0.473    -4.414    n/a        n/a    n/a         689,612
+bimini_cir_place_timing  0ccedab  bimini_cir     place     -4.919    -278.655  n/a        n/a    n/a         690,816
 bimini_cir_gatesim       9404b57  bimini_cir     synth     n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -194,3 +194,88 @@ Not run: mutants, coverage, gate-level simulation, the crossing check, hold,
 the shift mode's timing, and every stage after placement. ``sts_store`` was
 outside this work; its paths closed in the final placement but failed by up to
 2.2 ns in others.
+
+6 The remaining paths
+---------------------
+
+The three paths left at 8681f12 were taken up in the RTL of ``first_path`` and
+at the ``res_valid`` input of ``frame_ctrl``. Runs 20 to 25 below were placed
+in a separate build with the same flow, on views written from the same placed
+slice.
+
+The first path's division step started at ``step``, whose decode chose the
+adder's operands. The sum then ran through a 14-bit ripple chain, and its sign
+bit selected every bit of ``level`` for the restoring step::
+
+     5    0.036    0.201    0.450    0.450 v u_first_path.step[2]_reg/Q (sg13g2_sdfrbpq_1)
+     8    0.047    0.319    0.310    1.237 ^ _24432_/Y (sg13g2_nor2_2)
+     1    0.014    0.140    0.157    6.990 v _34867_/Y (sg13g2_nor2_1)
+     8    0.084    0.077    0.209    7.199 v place12665/X (sg13g2_buf_8)
+                   0.146    0.000    8.116 ^ u_first_path.level[17]_reg/D (sg13g2_sdfrbpq_1)
+                                    -1.553   slack (VIOLATED)
+
+The quotient bit (-0.862 ns) and ``below_mag`` (-0.848 ns) took the same
+start. The divider now works without restoring. ``level`` holds the signed
+remainder and is written with the sum in every step, and its sign picks the
+next add or subtract from a register. Three flags, set a step ahead, choose the
+operands in place of the decode. The first cycle of a step registers the high
+operand bits with the low half's carry, so the second cycle adds 13 bits from
+flops. Each step still takes two cycles, and the unit gains 30 flops.
+
+The slice's ``res_valid`` reached the sequencer's next state through the STS
+save count, with a 1.1 ns wire to ``corr_active``::
+
+     1    1.729    1.729 ^ u_slice0/res_valid (cir_slice)
+     1    0.641    2.839 v _24341_/Y (sg13g2_nor4_2)
+     2    1.135    7.206 v place12804/X (sg13g2_buf_16)
+          0.002    7.617 ^ u_frame_ctrl.corr_active_reg/D (sg13g2_sdfrbpq_1)
+                  -1.095   slack (VIOLATED)
+
+The sequencer now leaves S_SAVE on ``save_end``, a register of the last save,
+one cycle later. ``res_valid`` still writes the taps directly.
+
+The table below gives the placed runs. TNS and the failing count are those of
+core_clk, and the last three columns give the worst failing path of each part,
+or none.
+
+===== ============================= ========= ========== ======= ========== ========== ===========
+Run   RTL                           WNS (ns)  TNS (ns)   Failing First path res_valid  Pulse check
+===== ============================= ========= ========== ======= ========== ========== ===========
+19    8681f12                       -1.553    -41.5      78      -1.553     -1.095     none
+20    05051f7 and b026c54           -0.473    -3.8       28      none       none       -0.431
+21    20, RESOLVE in 12 + 12 bits   -2.682    -69.9      247     none       none       -0.512
+22    20, RESOLVE in 8 + 8 + 8 bits -1.891    -85.2      193     -0.088     none       -1.285
+23    20, RESOLVE in 16-bit chunks  -6.040    -283.8     169     none       none       -1.275
+24    b026c54                       -0.473    -3.8       28      none       none       -0.431
+25    0ccedab                       -4.919    -278.7     394     none       none       -0.525
+===== ============================= ========= ========== ======= ========== ========== ===========
+
+Run 20 held the first path before a rewrite of one expression that lint asked
+for, and run 24 repeats it at the commit with the same figures. The path delay
+group failed in runs 20 and 24 by -0.147 ns on four endpoints, the core_rst_n
+wire to the east reset synchronizers, and passed in the others.
+
+The pulse check's RESOLVE add of 24 bits missed by -0.431 ns in run 24. Two
+carry-select forms (runs 21 and 22) were mapped back into one ripple chain,
+with ``chunk_carry`` at -0.512 and -1.285 ns. Chunks of 16 bits over three
+cycles (run 23) removed the path, but took 12 cycles from the pulse check and
+the steady C_FP margin from 14 to 2 cycles, so none of the three was kept.
+
+Commit 0ccedab moves ``save_end`` into a register block of its own and changes
+no logic, yet run 25 lost 4.4 ns. The command decoder (``allow_seen`` to the
+head register, -4.919 ns) and the ARM count (``arm_left`` to ``arm_more``,
+-4.758 ns) were spread across the die by the placer. Outside the parts changed
+here, run 24 fails in ``sts_store`` (``start_phase`` to ``entry_pulse``,
+-0.473 ns), in the sequencer's tap buffer to its next state (-0.238 ns) and
+in the command decoder (-0.118 ns). The three paths of 8681f12 fail in none
+of the runs, but no run reached the target of about -0.36 ns for the whole
+top.
+
+No port, record or packet changed. The full-chip bench passes all twelve runs
+with input_rate_pct at 100.00 and 21,603 cycles, as before, and the steady
+C_FP margin of the unit comparison stays at 14 cycles. The first path and
+the sequencer also pass sign-off's gate-level check on the synthesized netlist
+of b026c54 from all four starts (run ``bimini_cir_gatesim``).
+
+Not run: the clock tree and later stages, mutants, coverage and the crossing
+check on these commits, and placement with the routed slice's views.
