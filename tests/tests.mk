@@ -18,9 +18,9 @@ test-units:
 	python3 tests/slice/run_slice.py
 	python3 tests/unit/run_units.py
 
-# Bench and mutants on the RTL
+# Bench, mutants and, from RTL freeze on, coverage on the RTL
 test-function:
-	signoff run signoff/bimini_cir.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ci_function -j $(SIGNOFF_CORES)
+	signoff run signoff/bimini_cir.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/ci_function -j $(SIGNOFF_CORES)
 
 # Constraints of both levels before routing
 # The slice is not routed here, so the top reads views of the placed slice.
