@@ -80,10 +80,15 @@ if {$step eq "global"} {
 
   # Metal2 keeps most of its tracks for pin access, and the upper layers are
   # opened up, which more than halves detailed routing on this kit.
+  # A level may give its own adjustments as pairs of layer and share.
   set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.50
-  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+  set adjustments [list Metal2 0.65 Metal3 0.50 Metal4-$::env(MAX_ROUTING_LAYER) 0.15]
+  if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+    set adjustments $::env(GRT_ADJUSTMENTS)
+  }
+  foreach {layers share} $adjustments {
+    set_global_routing_layer_adjustment $layers $share
+  }
 
   # A level may cap the router's extra iterations and keep what overflow is
   # left, so that the run goes on to detailed routing and shows where it is.
@@ -130,8 +135,18 @@ if {$step eq "global"} {
   # because the checker can run for tens of minutes on a net of thousands of
   # pins (the top's scan_en has 6,960).
   set antennas [expr {![info exists ::env(SKIP_ANTENNAS)] || !$::env(SKIP_ANTENNAS)}]
+  # Where the incremental route behind the repair stops on congestion, the
+  # repair is left to the rounds after detailed routing, which reroute only
+  # the nets that they change.
   if {$antennas} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20} message]} {
+      if {![string match "*GRT-0232*" $message] && ![string match "*congestion*" $message]} {
+        error $message
+      }
+      puts "antenna repair after global routing stopped on congestion: $message"
+      global_route -start_incremental
+      global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt {*}$congestion
+    }
   }
   check_placement -verbose -report_file_name $reports/check_placement_grt.rpt
   if {$antennas} {

@@ -49,6 +49,11 @@ export BLOCK_DIODES = 1
 # detailed routing, where it shows as router markers.
 export GRT_CONGESTION_ITERATIONS = 10
 
+# Metal2 keeps half of its tracks for pin access here, not two thirds as in
+# the slice: with 0.65 the columns overflowed by 74 on Metal2, and the
+# incremental route behind antenna repair then stopped on congestion.
+export GRT_ADJUSTMENTS = Metal2 0.50 Metal3 0.50 Metal4-TopMetal1 0.15
+
 # With the rule kept, the router took the double spacing off one sample FIFO
 # clock net per round of extra iterations, three rounds in nine minutes.
 export GRT_CLOCK_DEFAULT_RULE = 1
