@@ -109,7 +109,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # -----------------------------------------------------------------------------
 
 # The top is taken through its final stage. Its own views are hand-off views,
-# and sign-off reads the slice's views that the top's synthesis writes.
+# and sign-off reads the routed slice's views from the slice's views stage.
 SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice \
                  $(addprefix top-,$(filter-out views,$(STAGES))) signoff-top checks
 

@@ -5,15 +5,15 @@ cir_slice,bench_idle_start_ns,8002.5
 cir_slice,bench_input_rate_pct,100
 cir_slice,bench_workload_end_ns,152302
 cir_slice,bench_workload_start_ns,6002.5
-cir_slice,cell_area_um2,304810
-cir_slice,core_area_um2,1.16147e+06
-cir_slice,die_area_um2,1.18417e+06
+cir_slice,cell_area_um2,303676
+cir_slice,core_area_um2,1.145e+06
+cir_slice,die_area_um2,1.16761e+06
 cir_slice,excepted_endpoints,0
 cir_slice,exceptions,5
-cir_slice,hold_slack_ns,0.04957
+cir_slice,hold_slack_ns,0.066837
 cir_slice,period_ns,7.1428
-cir_slice,power_mw,33.3019
-cir_slice,setup_slack_ns,0.013145
+cir_slice,power_mw,33.226
+cir_slice,setup_slack_ns,0.211374
 cir_slice,synth_cells,14586
 cir_slice,timed_endpoints,12513
-cir_slice,wire_length_um,1.03072e+06
+cir_slice,wire_length_um,1.04118e+06
