@@ -77,6 +77,16 @@ reason = "the flow replaces flops by scan flops and stitches chains 4 to 7; the 
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The flow stitches each clock domain into its own chain, so a chain end of
+# smp_clk or host_clk reaches scan_out, which is timed on core_clk. This entry
+# comes first, so that it takes those paths ahead of the FIFO and marker
+# entries below.
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out[*]"]
+reason = "scan_out is read only in shift mode, so in functional mode the path from a chain end to it carries nothing"
+
 # Gray pointers of the sample, command and result FIFOs, each bit into a
 # two-stage bit_sync of the reading clock.
 [[crossing]]
@@ -119,8 +129,8 @@ modes  = ["func"]
 from   = ["core_rst_n", "smp_rst_n", "host_rst_n"]
 reason = "each reset is released in every domain it reaches by a two-stage reset_sync"
 
-# Scan ports hold still in operation.
+# Scan inputs hold still in operation.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "scan_in[*]", "u_cmd_decoder.u_fifo.g_rd_sync[3].u_sync.q_reg", "scan_out[7]"]
-reason = "scan inputs and the chain ends are static in functional mode, where scan_en is 0 and scan_out is not read"
+from   = ["scan_in", "scan_in[*]"]
+reason = "scan inputs are static in functional mode, where scan_en is 0"
