@@ -58,6 +58,10 @@ R <domains> <anchor> <count> <delay_ps> <length_ps>
 q                                   wait until the reset pulse has ended; command and sample words
                                     queued before time moves on are offered at once
 d <time>                            wait
+T <mode>                            1: stop core_clk, smp_clk and host_clk while all are low and
+                                    set test_mode with scan_en low, so that scan_clk clocks the
+                                    design and both sides of the bench; 0: clear test_mode and
+                                    start the functional clocks again
 A                                   the last command word taken ends an ARM packet: the marker
                                     accepted by the next record with frame -1 must come after it
                                     and no later than the first smp_clk edge 300 ns after it
@@ -246,6 +250,9 @@ class Run:
     def reset_done(self):
         self.line("q")
         self.time_ns += RESET_PS / 1000.0
+
+    def test_mode(self, mode):
+        self.line("T", int(mode))
 
 
 # ============================================================================
@@ -736,6 +743,27 @@ def review_commands():
         run.results(3 * frame_time(run))
         run.block = block
         run.end()
+
+    # Test mode with scan_en low: scan_clk alone takes a malformed packet
+    # through the host side, and the error it counts shows in the status
+    # record read after test mode. The storage behind the unit clock gates is
+    # loaded in every cycle of test mode, so the packet is a single word,
+    # which stays on cmd_tdata.
+    run.case("test_mode_scan_clock")
+    run.traffic(fill=0, seed=65)
+    run.reset(CORE | FLUSH_COMMAND | FLUSH_SAMPLE)
+    run.reset_done()
+    run.block.reset_core()
+    run.delay(500)
+    malformed = packets.raw(0x7F, 0, [])
+    run.test_mode(True)
+    run.offer(malformed)
+    run.block.packet(malformed)
+    run.settle(ns=4000, timeout=4000)
+    run.test_mode(False)
+    run.send(packets.status())
+    run.results()
+    run.end()
 
     return run
 
