@@ -744,11 +744,12 @@ def review_commands():
         run.block = block
         run.end()
 
-    # Test mode with scan_en low: scan_clk alone takes a malformed packet
-    # through the host side, and the error it counts shows in the status
-    # record read after test mode. The storage behind the unit clock gates is
-    # loaded in every cycle of test mode, so the packet is a single word,
-    # which stays on cmd_tdata.
+    # Test mode with scan_en low: scan_clk alone moves malformed packets
+    # through the host side and the decoder, so the errors they count show in
+    # the status record read after test mode, and the timestamp of the next
+    # frame includes the smp_clk edges that scan_clk replaced. The storage
+    # behind the unit clock gates is loaded in every cycle of test mode, so
+    # each packet is the same single word, which stays on cmd_tdata.
     run.case("test_mode_scan_clock")
     run.traffic(fill=0, seed=65)
     run.reset(CORE | FLUSH_COMMAND | FLUSH_SAMPLE)
@@ -757,12 +758,17 @@ def review_commands():
     run.delay(500)
     malformed = packets.raw(0x7F, 0, [])
     run.test_mode(True)
-    run.offer(malformed)
-    run.block.packet(malformed)
+    for _ in range(32):
+        run.offer(malformed)
+        run.block.packet(malformed)
     run.settle(ns=4000, timeout=4000)
     run.test_mode(False)
     run.send(packets.status())
     run.results()
+    code, signs = setup(run, quick(), seed=65)
+    words = words_for(run, code, signs, run.rng)
+    run.accept(run.frame(words), words)
+    run.results(3 * frame_time(run))
     run.end()
 
     return run
