@@ -31,4 +31,5 @@ bimini_cir_backend       4f76391  bimini_cir     signoff   -1.788    -236.9    -
 bimini_cir_place_timing  b026c54  bimini_cir     place     -0.473    -4.414    n/a        n/a    n/a         689,612
 bimini_cir_place_timing  0ccedab  bimini_cir     place     -4.919    -278.655  n/a        n/a    n/a         690,816
 bimini_cir_gatesim       9404b57  bimini_cir     synth     n/a       n/a       n/a        n/a    n/a         n/a
+bimini_cir_mutants       929155d  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
