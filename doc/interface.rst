@@ -509,3 +509,9 @@ reset is held inactive. With scan_en at 1 as well, the eight scan chains shift
 from scan_in to scan_out. Chains 0 to 3 pass through the four slices in series
 and chains 4 to 7 hold the top's own flops. scan_in and scan_en have an input
 budget of 10 ns and scan_out an output budget of 10 ns against scan_clk.
+
+Test mode opens every clock gate inside the units, including those of each
+sample, command and result FIFO entry, so that capture clocks every flop.
+With test_mode at 1 and scan_en at 0 every FIFO entry therefore loads on each
+scan_clk edge, and only a one-word packet or record passes the FIFOs intact.
+Functional traffic in test mode is limited to such single words.
