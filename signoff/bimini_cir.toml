@@ -119,8 +119,8 @@ reason = "the accepted marker's timestamp and refused count are written once at 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_sample_fifo.frame_length[*]_reg"]
-reason = "the frame length changes only while the block is disarmed, and the sample side reads it only while armed_s is high"
+from   = ["u_sample_fifo.frame_rest[*]_reg", "u_sample_fifo.frame_more_reg"]
+reason = "the frame length terms change only while the block is disarmed, and the sample side reads them only while armed_s is high"
 
 # Resets assert asynchronously and are released through reset_sync.
 [[crossing]]
