@@ -52,7 +52,14 @@ foreach clock [get_clocks *] {
       puts "SLACK $mode $corner $name $check none"
       continue
     }
+    # The paths come one per path group, in group order, so the worst is
+    # the one of least slack among them.
     set worst [lindex $ends 0]
+    foreach end $ends {
+      if {[$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
     puts [format "SLACK %s %s %s %s %.4f %s" $mode $corner $name $check [expr {[$worst slack] * 1e9}] \
         [get_full_name [[$worst vertex] pin]]]
   }
