@@ -62,7 +62,7 @@ The findings on the plan are listed below.
        and the result FIFO pop through one gate level, within 4.4 ns of the
        5.0 ns input budget.
      - Result stalls run. Sign-off timing of the ``res_tready`` input budget.
-     - bench passed (stall cases of sizes_a and sizes_b), commit 3132c4c; input budget open until the top is routed
+     - bench passed (stall cases of sizes_a and sizes_b), commit 3132c4c; on the routed top every slack item passes except core_clk setup and shift hold (run bimini_cir_signoff_1, commit 17a40b5)
    * - DR-04
      - The slice macros were to be mirrored to face south, but the kit's 2P
        macro has all its signal pins on the south edge in R0 already.
@@ -74,7 +74,7 @@ The findings on the plan are listed below.
        logic.
      - Flow check of macro orientation and pin edge. First slice placement
        and global route with no overflow at the macros.
-     - passed: slice floorplan check and global route without overflow, commit d54ed43; top floorplan check, commit 1e3e405
+     - passed: slice floorplan check and global route without overflow, commit d54ed43; top floorplan check, commit 16a681a
    * - DR-05
      - Swapping roles at the end of each preamble let CORR read the previous
        frame's bank, or ``first_path`` read the raw accumulation.
@@ -127,7 +127,7 @@ The findings on the plan are listed below.
      - Crossings are bounded at 5.0 ns, and pointer flops stay off offset
        clock branches.
      - Sign-off constraint checks. Offset record script.
-     - early sign-off sdc and constrained passed; offset record open until the top is routed
+     - sign-off sdc, exceptions and constrained passed on the routed top (bimini_cir_signoff_1, 17a40b5); offset record open: sample FIFO Gray pointer flops sit on the west tap's offset branch at -2.1 ns (checks, 17a40b5)
    * - DR-11
      - The command FIFO carried words without tlast, so a packet shorter than
        its header made the parser take the next header as payload and lose
@@ -145,7 +145,7 @@ The findings on the plan are listed below.
      - ``armed`` crosses through a ``bit_sync``, acceptance is decided in
        smp_clk, and refused markers are counted.
      - Marker timing run. Sign-off crossing check.
-     - passed: bench run review_frames; crossing check open until the top is routed
+     - passed: bench run review_frames; crossing check on the final netlist, commit d2c71ac
    * - DR-13
      - The kit has SRAM timing views for the fast side only at
        fast_1p32V_m55C, so macro-pin hold at fast_1p32V_m40C rests on a view
@@ -154,7 +154,7 @@ The findings on the plan are listed below.
      - Macro-pin figures at the fast corner are marked as estimates in the
        documents and run records.
      - Sign-off timing and hold at both corners, with the estimates marked
-     - followed in every run record
+     - followed in every run record, last in bimini_cir_full_pass (fast hold +0.023 ns at the flow's final stage, an estimate)
    * - DR-14
      - Storing the 40-bit marker timestamp in all 16 FIFO entries costs about
        1,480 cells, 10% of the top, for a value read once a frame.
@@ -163,7 +163,7 @@ The findings on the plan are listed below.
        core_clk reads it as stable data.
      - Sustained workload run, which checks each timestamp. Sign-off
        crossing check.
-     - passed: bench run workload; crossing check open until the top is routed
+     - passed: bench run workload; crossing check on the final netlist, commit d2c71ac
    * - DR-15
      - In a frame without STS nothing reads the FIFO after ACC while the
        front end keeps sending, so the FIFO overflows in 16 words.
@@ -181,14 +181,14 @@ The findings on the plan are listed below.
        about 3.4 ns for the path. An early branch stays within 1.5 ns and is
        recorded.
      - Offset record script. Sign-off gating checks at the slow corner.
-     - open until the top has a clock tree
+     - open: on the routed top 1,401 sinks run as offsets and 296 of them beyond 1.5 ns (offset record, checks, 17a40b5)
    * - DR-17
      - Macro input hold is about 1.0 ns at the slow corner, so a repair sized
        at the fast corner alone leaves about -0.1 ns on each DIN pin at slow.
      - moderate
      - Hold is repaired at the slow and fast corners together.
      - Sign-off hold at both corners. Hold-buffer share script.
-     - slice: hold repaired at both corners, fast hold +0.006 ns, commit d54ed43; top open
+     - slice: hold +0.067 ns at fast (cir_slice_signoff_5, 17a40b5); top: functional hold met at slow and fast, hold buffers 3.86% of cell area (bimini_cir_signoff_1 and checks, 17a40b5); shift hold -0.963 ns open
    * - DR-18
      - With L = 16 the terms of one lag lie at a stride of 4 words over all
        N_SYM words, so a pass of K + 7 reads (38 for K = 31) gives each lane
@@ -301,7 +301,7 @@ gated register in all twelve bench runs), and the rows are below.
      - Each column is 400.32 um wide, which gives a die of 3,051.84 x
        2,468.34 um and about 50% column utilization.
      - Top global route and detailed route. Floorplan check.
-     - open until the top is routed at the new outline
+     - global route 74 overflow, detailed route 4 markers after 30 iterations (bimini_cir_route, 17a40b5); one Metal4 wire across u_slice3 open
    * - DR-25
      - In armed idle the decoder, sequencer, result path and sign store kept
        about 2,200 flops and the whole core_clk trunk switching, which put
@@ -313,7 +313,7 @@ gated register in all twelve bench runs), and the rows are below.
        words, and the command FIFO stores per entry.
      - All twelve bench runs with a load coverage probe. Idle power check on
        the final netlist.
-     - bench passed with no missed load; idle power open until the top is routed
+     - passed: armed idle 8.70% of full load on the final netlists with extracted parasitics (checks, 17a40b5)
    * - DR-26
      - With one core_clk tree for both columns, its root lies over the slices
        and every sink's clock crosses the slice column once or twice (0.62 to
@@ -322,4 +322,4 @@ gated register in all twelve bench runs), and the rows are below.
      - core_clk is split at its mux into a west and an east tap with a tree
        each, and a gate with registers in both columns has a copy in each.
      - Clock insertion and skew check on the routed top. Offset record.
-     - placed top before repair 1.34 to 4.02 ns; open until the top is routed
+     - routed top: core_clk insertion 4.215 ns to any slice sink, skew 1.282 ns open (checks, 17a40b5)

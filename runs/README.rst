@@ -32,4 +32,11 @@ bimini_cir_place_timing  b026c54  bimini_cir     place     -0.473    -4.414    n
 bimini_cir_place_timing  0ccedab  bimini_cir     place     -4.919    -278.655  n/a        n/a    n/a         690,816
 bimini_cir_gatesim       9404b57  bimini_cir     synth     n/a       n/a       n/a        n/a    n/a         n/a
 bimini_cir_mutants       929155d  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+cir_slice_signoff_5      17a40b5  cir_slice      signoff   +0.211    0.000     +0.214     0      0           303,676
+bimini_cir_shakeout      7749595  bimini_cir     grt       n/a       n/a       n/a        9748   n/a         n/a
+bimini_cir_columns       16a681a  bimini_cir     place     -0.770    -19.515   n/a        n/a    n/a         691,107
+bimini_cir_route         17a40b5  bimini_cir     cts       -1.061    -143.354  +0.105     n/a    n/a         802,281
+bimini_cir_route         17a40b5  bimini_cir     grt       -0.663    -11.403   +0.083     74     n/a         818,291
+bimini_cir_route         17a40b5  bimini_cir     final     -2.129    -31.629   +0.228     74     4 markers   819,086
+bimini_cir_signoff_1     17a40b5  bimini_cir     signoff   -2.565    -60.26    -0.963     74     0           819,329
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

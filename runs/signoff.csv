@@ -12,7 +12,7 @@ cir_slice,excepted_endpoints,0
 cir_slice,exceptions,5
 cir_slice,hold_slack_ns,0.066837
 cir_slice,period_ns,7.1428
-cir_slice,power_mw,33.226
+cir_slice,power_mw,33.2567
 cir_slice,setup_slack_ns,0.211374
 cir_slice,synth_cells,14586
 cir_slice,timed_endpoints,12513
