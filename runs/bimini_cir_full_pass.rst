@@ -147,3 +147,24 @@ No ECO round ran on the routed top, so setup, shift hold, capacitance and the
 short across u_slice3 are as the router left them. The clock taps are not
 balanced against each other. The kit's stricter antenna deck was not run on
 the top's GDS.
+
+8 RTL freeze
+------------
+
+The RTL is frozen at commit 17a40b5, the RTL of this layout. The runs above
+call for no RTL change. Armed idle meets its limit, and each timing miss has
+a physical cause (section 5). The last RTL changes before the freeze and the
+reports that called for them are these:
+
+=================================================== =============================================
+Change                                              Report line that called for it
+=================================================== =============================================
+Clock gates for the settings, per-frame registers,  ``MISS armed idle 30.94% of full load, limit
+sign store and record path (e16fd71)                15.0%`` (idle_power_analysis, ad21178)
+Root gate enables reset to 1 (9404b57)              ``FP_STS: expected 000001a501a58100 ... got
+                                                    000001a503d08100`` (gatesim, 92689c6)
+First-path division without restoring (05051f7)     ``-1.553 slack (VIOLATED)`` at
+                                                    u_first_path.level[17]_reg (place, 8681f12)
+S_SAVE left on a registered save end (b026c54)      res_valid to corr_active, -1.095 ns
+                                                    (place, 8681f12)
+=================================================== =============================================
