@@ -159,10 +159,10 @@ reports that called for them are these:
 =================================================== =============================================
 Change                                              Report line that called for it
 =================================================== =============================================
-Clock gates for the settings, per-frame registers,  ``MISS armed idle 30.94% of full load, limit
-sign store and record path (e16fd71)                15.0%`` (idle_power_analysis, ad21178)
-Root gate enables reset to 1 (9404b57)              ``FP_STS: expected 000001a501a58100 ... got
-                                                    000001a503d08100`` (gatesim, 92689c6)
+Clock gates for the settings, per-frame registers,  "MISS armed idle 30.94% of full load, limit
+sign store and record path (e16fd71)                15.0%" (idle_power_analysis, ad21178)
+Root gate enables reset to 1 (9404b57)              "FP_STS: expected 000001a501a58100, got
+                                                    000001a503d08100" (gatesim, 92689c6)
 First-path division without restoring (05051f7)     ``-1.553 slack (VIOLATED)`` at
                                                     u_first_path.level[17]_reg (place, 8681f12)
 S_SAVE left on a registered save end (b026c54)      res_valid to corr_active, -1.095 ns
