@@ -132,6 +132,11 @@ flow repairs nothing. The remaining electrical misses are on nets that repair
 leaves alone because case analysis holds them (test_mode, scan_clk) and on
 long nets sized on global-route parasitics.
 
+Run ``bimini_cir_signoff_2`` judged the same layout with the corrected
+crossing list and the rewritten pending list::
+
+    SIGNOFF OPEN bimini_cir (not signed off): 25 passed; open: routing, lvs, slack, clocks, electrical
+
 6 Fixes after the run
 ---------------------
 
