@@ -279,3 +279,26 @@ of b026c54 from all four starts (run ``bimini_cir_gatesim``).
 
 Not run: the clock tree and later stages, mutants, coverage and the crossing
 check on these commits, and placement with the routed slice's views.
+
+7 Placement at the freeze
+-------------------------
+
+Run ``bimini_cir_columns`` placed the frozen RTL (commit 16a681a, with the
+clock gates of the idle power work) on the final floorplan, columns of 400.32
+um and the routed slice's views. core_clk closed at -0.770 ns with TNS -19.5
+ns. The worst paths are not logic depth. The command decoder's state to
+``cfg_stage[99]`` has seven gates and two wires of about 1.25 ns each between
+the columns::
+
+     1    0.420    0.164    0.238    2.334 v place12815/X (sg13g2_buf_8)
+     2    0.032    0.100    1.280    3.614 v place12814/X (sg13g2_buf_8)
+     1    0.425    0.089    0.203    4.926 v place12425/X (sg13g2_buf_16)
+     2    0.010    0.088    1.245    6.172 v place12424/X (sg13g2_buf_16)
+                                    -0.770   slack (VIOLATED)
+
+The sequencer's state to ``tap_store`` follows at -0.563 ns. The settings
+gate sends 495 of its registers to the west column, where their readers sit,
+so the decoder's logic spans the die. The target of about -0.36 ns is not
+reached on this placement, and setup repair after the tree took the placed
+top to -1.061 ns at the clock tree stage and -0.663 ns at global route (run
+``bimini_cir_route``).
