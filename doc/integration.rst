@@ -24,39 +24,40 @@ does before it judges them. The GDS of the block contains the four slices and th
 SRAMs, so the slice's own GDS, abstract and models serve reference and
 flat analysis only.
 
-The table gives each view and whether its file has been built. The slice is
-routed and passes sign-off, and its views were built by ``make handoff-slice``. The block is
-still being routed, so none of its layout views exists yet, and the offset
-record and the manifest, which need the routed block, do not exist either.
+The table gives each view and whether its file has been built. Both levels'
+views were built by ``make handoff-slice handoff-top`` from the final
+databases of commit 17a40b5. The slice passes sign-off. The block is routed
+but not signed off (its open items stand in ``signoff/pending``), so its views
+describe a layout that still misses setup and shift-mode hold. The offset
+record fails its own check, so ``make handoff`` stops before the record and
+the manifest.
 
 =============================== =========== =================================== =================
 View                            Level       Variants                            Status
 =============================== =========== =================================== =================
 GDS                             cir_slice   one                                 built
-                                bimini_cir  one, slices and SRAMs included      not yet built
+                                bimini_cir  one, slices and SRAMs included      built, not signed off
 LEF abstract                    cir_slice   one                                 built
-                                bimini_cir  one                                 not yet built
+                                bimini_cir  one                                 built, not signed off
 Liberty timing model            cir_slice   slow_1p08V_125C, typ_1p20V_25C,     built
                                             fast_1p32V_m40C
-                                bimini_cir  the same three                      not yet built
+                                bimini_cir  the same three                      built, not signed off
 Netlist                         cir_slice   routed, without fill cells          built
-                                bimini_cir  routed, without fill cells          not yet built
+                                bimini_cir  routed, without fill cells          built, not signed off
 SPEF                            cir_slice   slow (maximum RC), typ, fast        built
                                             (minimum RC)
-                                bimini_cir  the same three                      not yet built
+                                bimini_cir  the same three                      built, not signed off
 SDC                             cir_slice   func, shift                         built
                                 bimini_cir  func, shift                         built
-Offset record                   bimini_cir  one, slices included                not yet built
+Offset record                   bimini_cir  one, slices included                not built (check fails)
 Manifest                        both        one                                 not yet built
 =============================== =========== =================================== =================
 
 Each timing model is written from the routed level and its SPEF in an
 OpenROAD session that holds only its own corner, from the level's functional
 constraints without ``set_driving_cell``. The chip's own driving cells
-therefore apply in full. The block's models take each slice from the slice
-models that the block's own flow and sign-off read. As the flow stands, those
-are written from the placed slice with a clock tree built for the purpose, so
-every arc of the block's models that passes through a slice is an estimate.
+therefore apply in full. The block's models take each slice from the routed
+slice's own models, which the block's flow and sign-off read as well.
 The SPEF is extracted with the platform's nominal rules, and the slow and fast
 files scale every resistance and capacitance by 1.12 and 0.88. The block's
 SPEF holds only its own nets, and each slice instance takes the slice's SPEF.
