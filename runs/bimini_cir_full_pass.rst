@@ -30,7 +30,8 @@ bimini_cir_signoff_1        17a40b5  bimini_cir   whole sign-off, SIGNOFF FAIL w
                                                   stale pending rows and 22 unlisted
                                                   crossings
 bimini_cir_signoff_2        590885e  bimini_cir   whole sign-off of the same layout
-                                                  with --record
+                                                  with --record, SIGNOFF OPEN
+make_signoff                af321bb  both         make signoff from a clean checkout
 checks                      17a40b5  both         make checks on the final databases
 =========================== ======== ============ =====================================
 
@@ -136,6 +137,20 @@ Run ``bimini_cir_signoff_2`` judged the same layout with the corrected
 crossing list and the rewritten pending list::
 
     SIGNOFF OPEN bimini_cir (not signed off): 25 passed; open: routing, lvs, slack, clocks, electrical
+
+``make signoff`` then ran from a clean checkout of commit af321bb with eight
+threads. Its lines were::
+
+    SIGNOFF PASS cir_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF OPEN bimini_cir (not signed off): 26 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+    FIGURE flat_setup_slack_func_slow_core_clk_ns -2.129
+    FIGURE insertion_core_clk_ns 4.215
+
+Both levels' record checks compared their figures with ``runs/signoff.csv``
+and passed, so the rebuild gives the same layouts' figures. The project's
+checks gave the same figures as in section 5 (idle power 8.70%) and ended
+with ``CHECKS FAIL: flat-timing clock-tree offsets``, so ``make signoff``
+exits with status 2.
 
 6 Fixes after the run
 ---------------------
