@@ -47,19 +47,14 @@ set_propagated_clock [all_clocks]
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   foreach {check side} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $side -to $clock -group_path_count 1 -endpoint_path_count 1]
+    # One path comes per path group, so they are sorted to put the worst first.
+    set ends [find_timing_paths -path_delay $side -to $clock -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
     if {![llength $ends]} {
       puts "SLACK $mode $corner $name $check none"
       continue
     }
-    # The paths come one per path group, in group order, so the worst is
-    # the one of least slack among them.
     set worst [lindex $ends 0]
-    foreach end $ends {
-      if {[$end slack] < [$worst slack]} {
-        set worst $end
-      }
-    }
     puts [format "SLACK %s %s %s %s %.4f %s" $mode $corner $name $check [expr {[$worst slack] * 1e9}] \
         [get_full_name [[$worst vertex] pin]]]
   }
