@@ -39,4 +39,6 @@ bimini_cir_route         17a40b5  bimini_cir     cts       -1.061    -143.354  +
 bimini_cir_route         17a40b5  bimini_cir     grt       -0.663    -11.403   +0.083     74     n/a         818,291
 bimini_cir_route         17a40b5  bimini_cir     final     -2.129    -31.629   +0.228     74     4 markers   819,086
 bimini_cir_signoff_1     17a40b5  bimini_cir     signoff   -2.565    -60.26    -0.963     74     0           819,329
+bimini_cir_signoff_2     590885e  bimini_cir     signoff   -2.565    -60.26    -0.963     74     0           819,329
+make_signoff             af321bb  both           signoff   -2.565    -60.26    -0.963     74     0           819,329
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
