@@ -95,12 +95,20 @@ check-topmetal2:
 
 # Sinks of each level at the slow corner, joined across the hierarchy. The
 # tables and the offset record are removed first, so that they only stand after
-# a whole measurement.
+# a whole measurement. On the final layouts they read sign-off's extraction at
+# slow, which must come from the same layout.
+SIGNOFF_SLOW   := parasitics/slow_1p08V_125C.spef
+SLICE_SINKS_RC ?= $(if $(FINAL),build/signoff/cir_slice/$(SIGNOFF_SLOW),none)
+TOP_SINKS_RC   ?= $(if $(FINAL),build/signoff/bimini_cir/$(SIGNOFF_SLOW),none)
+SAME_LAYOUT     = $(if $(FINAL),cmp -s build/signoff/$(1)/layout/final.v build/$(1)/6_final.v \
+  || { echo "CANNOT RUN sign-off of $(1) was not run on build/$(1)/6_final.v"; exit 2; },true)
+
 CLOCK_SINKS = rm -f $(CHECKS_OUT)/offsets.txt $(CHECKS_OUT)/clock_sinks_*.txt \
-  && CHECK_LEVEL=cir_slice CHECK_DB=$(SLICE_DB) CHECK_SPEF=$(SLICE_SPEF) CHECK_CORNER=slow \
+  && $(call SAME_LAYOUT,cir_slice) && $(call SAME_LAYOUT,bimini_cir) \
+  && CHECK_LEVEL=cir_slice CHECK_DB=$(SLICE_DB) CHECK_SPEF=$(SLICE_SINKS_RC) CHECK_CORNER=slow \
      CHECK_SDC=constraints/cir_slice.sdc CHECK_TABLE=$(CHECKS_OUT)/clock_sinks_cir_slice.txt \
      $(TCL_CHECK) checks/clock_sinks.tcl \
-  && CHECK_LEVEL=bimini_cir CHECK_DB=$(TOP_DB) CHECK_SPEF=$(TOP_SPEF) CHECK_CORNER=slow \
+  && CHECK_LEVEL=bimini_cir CHECK_DB=$(TOP_DB) CHECK_SPEF=$(TOP_SINKS_RC) CHECK_CORNER=slow \
      CHECK_SDC=constraints/bimini_cir.sdc CHECK_VIEWS=$(VIEWS) CHECK_TABLE=$(CHECKS_OUT)/clock_sinks_bimini_cir.txt \
      $(TCL_CHECK) checks/clock_sinks.tcl \
   && python3 checks/clock_tree.py $(CHECKS_OUT)/clock_sinks_bimini_cir.txt \
@@ -119,8 +127,7 @@ check-clock-slew:
 	  $(VIEWS) $(CHECKS_OUT),clock-slew)
 
 check-flat-timing:
-	$(call check_run,python3 checks/flat_timing.py $(SLICE_NETLIST) $(SLICE_SPEF) $(TOP_NETLIST) \
-	  $(TOP_SPEF) $(CHECKS_OUT),flat-timing)
+	$(call check_run,python3 checks/flat_timing.py $(SLICE_NETLIST) $(TOP_NETLIST) $(CHECKS_OUT),flat-timing)
 
 # -----------------------------------------------------------------------------
 # All checks

@@ -440,6 +440,28 @@ if {[info exists ::env(CLOCK_FANOUT_LIMIT)]} {
   set dbu    [$block getDbUnitsPerMicron]
   set limit  $::env(CLOCK_FANOUT_LIMIT)
   set split  0
+
+  # The gates in front of the slices are grouped apart from the column's own
+  # branches, so that the delay that the column's branches share can go in
+  # front of their split buffer once, below.
+  proc leads_to_block {inst} {
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {![clock_cell $inst]} {
+      return 0
+    }
+    set next [output_net $inst]
+    if {$next eq "NULL"} {
+      return 0
+    }
+    foreach load [$next getITerms] {
+      if {[$load isInputSignal] && [leads_to_block [$load getInst]]} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|slgcp|lgcp|mux2|dlygate)} [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
@@ -449,14 +471,20 @@ if {[info exists ::env(CLOCK_FANOUT_LIMIT)]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
           lassign [[$load getInst] getLocation] x y
-          lappend loads [list $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          lappend loads [list $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]" \
+              [leads_to_block [$load getInst]]]
         }
       }
       if {[llength $loads] <= $limit} continue
       if {![sta::is_clock [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]} continue
-      set loads [lsort -integer -index 0 $loads]
-      for {set start 0} {$start < [llength $loads]} {incr start $limit} {
-        set group [lrange $loads $start [expr {$start + $limit - 1}]]
+      set groups {}
+      foreach class {1 0} {
+        set members [lsort -integer -index 0 [lsearch -all -inline -index 3 $loads $class]]
+        for {set start 0} {$start < [llength $members]} {incr start $limit} {
+          lappend groups [lrange $members $start [expr {$start + $limit - 1}]]
+        }
+      }
+      foreach group $groups {
         set total_x 0
         set total_y 0
         set group_pins {}
@@ -569,6 +597,51 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
     return $heads
   }
 
+  # Delay shared by every branch below each buffer of the root and tap nets,
+  # in front of the buffer, with 0.1 ns kept back for the estimate. Returns
+  # the number of cells inserted.
+  proc shared_delay {net missing applied} {
+    set inserted 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set next [output_net $inst]
+      if {$next eq "NULL"} continue
+      if {[string match sg13g2_mux2* $master]} {
+        incr inserted [shared_delay $next $missing $applied]
+        continue
+      }
+      if {![string match sg13g2_buf* $master] || [string match clkbuf* [$inst getName]]} continue
+      set below {}
+      foreach head [branch_heads $next] {
+        set pin [sta_pin $head]
+        if {[dict exists $missing $pin]} {
+          lappend below [dict get $missing $pin]
+        }
+      }
+      if {![llength $below]} continue
+      set common [expr {[::tcl::mathfunc::min {*}$below] - $applied - 0.1}]
+      set coarse [expr {int($common / 0.61)}]
+      set added 0.0
+      if {$coarse > 0} {
+        set fine [expr {int(($common - $coarse * 0.61) / 0.13)}]
+        lassign [$inst getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        foreach cell [concat [lrepeat $coarse sg13g2_dlygate4sd3_1] [lrepeat $fine sg13g2_buf_4]] {
+          insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] \
+              -location $location -buffer_name shared_delay -net_name shared_delay_net
+          incr inserted
+        }
+        set added [expr {$coarse * 0.61 + $fine * 0.13}]
+        puts [format "  %-60s %d branches share %.3f ns, %d delay cells and %d buffers" \
+            [$inst getName] [llength $below] $added $coarse $fine]
+      }
+      incr inserted [shared_delay $next $missing [expr {$applied + $added}]]
+    }
+    return $inserted
+  }
+
   foreach entry $::env(CLOCK_BALANCE) {
     lassign [split $entry :] port side
     set root [[$block findBTerm $port] getNet]
@@ -592,6 +665,39 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
       set target [expr {max($target, $mean)}]
     }
     puts [format "%s: %d branches, latest mean arrival %.3f ns" $entry [expr {[llength $means] / 3}] $target]
+
+    # The delay that every branch below a buffer needs goes once in front of
+    # that buffer, so that those branches share it. Delay cells on separate
+    # branches differ by the derates, which cost the column's own paths
+    # 0.27 ns of setup on the routed top. The branches are then measured
+    # again, and each gets what it still lacks.
+    set missing [dict create]
+    foreach {head mean count} $means {
+      dict set missing [sta_pin $head] [expr {$target - $mean}]
+    }
+    set shared [shared_delay $root $missing 0.0]
+    if {$shared} {
+      puts "$entry: $shared shared delay cells"
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set means {}
+      foreach head [branch_heads $root] {
+        set inst [$head getInst]
+        if {[clock_cell $inst]} {
+          set latencies [sink_latencies [output_net $inst]]
+        } else {
+          set latencies [rise_arrival [sta_pin $head]]
+        }
+        if {![llength $latencies]} continue
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        lappend means $head $mean [llength $latencies]
+      }
+      set target 0.0
+      foreach {head mean count} $means {
+        set target [expr {max($target, $mean)}]
+      }
+      puts [format "%s: latest mean arrival %.3f ns after the shared delay" $entry $target]
+    }
 
     # The delay cells go in front of the head, beside it. One
     # sg13g2_dlygate4sd3_1 adds about 0.61 ns at the slow corner and one

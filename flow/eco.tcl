@@ -15,13 +15,13 @@ set ::clock_tree_built 1
 
 # The stage calls itself with EXTRACT_DB set to extract a routed database in
 # a session of its own. The platform's rules are nominal, so the slow and
-# fast files are scaled by 1.12 and 0.88, as sign-off scales them.
+# fast files get 1.12 and 0.88 times the capacitance, as sign-off's do.
 if {[info exists ::env(EXTRACT_DB)]} {
   read_db $::env(EXTRACT_DB)
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   foreach {corner factor} {slow 1.12 fast 0.88} {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $::env(EXTRACT_ROOT)_$corner.spef
   }
   exit
@@ -275,6 +275,84 @@ proc column_arrivals {} {
       [expr {[dict get $total east] / [dict get $count east]}]]
 }
 
+# The east core_clk tap gets a delay line for the columns' difference in mean
+# arrival, measured on the layout as it stands: extracted wires, and
+# estimated ones for the nets that this round changed. A buf_16 next to the
+# loads drives the tap's net as the tap did. Cells are added at the tap's end
+# while the east column is early, and swapped for shorter ones while it is
+# late, one at a time, each measured. Removing a cell would stop the
+# incremental global route (GRT-0703).
+proc balance_columns {round} {
+  set block [ord::get_db_block]
+  set tap ""
+  foreach inst [$block getInsts] {
+    if {[string match core_clk_east_tap* [$inst getName]]} {
+      set tap $inst
+    }
+  }
+  if {$tap eq ""} {
+    error "no core_clk east tap"
+  }
+  lassign [$tap getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_4 0.14}
+
+  for {set step 0} {$step < 16} {incr step} {
+    lassign [column_arrivals] west_arrival east_arrival
+    set lag [expr {$west_arrival - $east_arrival}]
+    puts [format "eco round %d: east core_clk column %.3f ns ahead of the west" $round $lag]
+    if {abs($lag) <= 0.05} break
+    set chain {}
+    foreach inst [$block getInsts] {
+      if {[string match core_clk_east_delay* [$inst getName]]} {
+        lappend chain $inst
+      }
+    }
+
+    if {$lag > 0} {
+      set tap_net [[$tap findITerm X] getNet]
+      if {![llength $chain]} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$tap_net getName] -location $location \
+            -buffer_name core_clk_east_delay -net_name core_clk_east_delay_net
+        puts "eco round $round: sg13g2_buf_16 in front of the east tap's loads"
+        continue
+      }
+      set cell ""
+      foreach {master delay} $delays {
+        if {$delay <= $lag + 0.05} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} break
+      insert_buffer -buffer_cell $cell -net [$tap_net getName] -location $location \
+          -buffer_name core_clk_east_delay -net_name core_clk_east_delay_net
+      puts "eco round $round: $cell added behind the east tap"
+      continue
+    }
+
+    # The swap that leaves the smallest difference, if it is smaller
+    set best ""
+    set best_lag [expr {abs($lag)}]
+    foreach inst $chain {
+      set from [[$inst getMaster] getName]
+      if {![dict exists $delays $from] || $from eq "sg13g2_buf_4"} continue
+      foreach {master delay} $delays {
+        set saved [expr {[dict get $delays $from] - $delay}]
+        if {$saved <= 0} continue
+        if {abs($lag + $saved) < $best_lag} {
+          set best [list $inst $master]
+          set best_lag [expr {abs($lag + $saved)}]
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best inst master
+    puts "eco round $round: [$inst getName] from [[$inst getMaster] getName] to $master"
+    replace_cell $inst $master
+  }
+}
+
 # The scan ports' budgets count from the register clock pin whose scan_clk
 # arrival at the slow corner lies nearest the mean, as the shift constraints
 # give them at sign-off.
@@ -417,34 +495,11 @@ while 1 {
   # Electrical and setup repair
   # ---------------------------------------------------------------------------
 
-  # The tree stage balanced the core_clk taps on estimated wires. The east
-  # tap's trunk across the slices came out faster once routed, so the tap
-  # gets delay cells for the difference between the columns' mean arrivals.
-  # At slow a delay cell takes 0.61 ns and a buffer 0.13 ns. A buf_16 after
-  # them drives the tap's net as the tap did, and takes 0.15 ns.
-  if {$round == 1} {
-    lassign [column_arrivals] west_arrival east_arrival
-    set lag [expr {$west_arrival - $east_arrival}]
-    set rest [expr {$lag - 0.15}]
-    set delays [expr {max(0, int($rest / 0.61))}]
-    set buffers [expr {max(0, int(round(($rest - 0.61 * $delays) / 0.13)))}]
-    set chain {}
-    if {$rest > 0} {
-      set chain [concat sg13g2_buf_16 [lrepeat $buffers sg13g2_buf_4] [lrepeat $delays sg13g2_dlygate4sd3_1]]
-    }
-    foreach inst [$block getInsts] {
-      if {![string match core_clk_east_tap* [$inst getName]]} continue
-      set tap_net [[$inst findITerm X] getNet]
-      set location [$inst getLocation]
-      set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-      foreach master $chain {
-        insert_buffer -buffer_cell $master -net [$tap_net getName] -location $location \
-            -buffer_name core_clk_east_delay -net_name core_clk_east_delay_net
-      }
-    }
-    puts [format "eco round 1: east core_clk column %.3f ns ahead of the west, %d delay cells and %d buffers" \
-        $lag $delays $buffers]
+  # The tree stage balanced the core_clk taps on estimated wires, and the
+  # east tap's trunk across the slices came out faster once routed.
+  balance_columns $round
 
+  if {$round == 1} {
     buffer_port scan_clk sg13g2_buf_8
     buffer_port test_mode sg13g2_buf_8
   }

@@ -35,8 +35,19 @@ foreach block $::env(BLOCKS) {
 # Routed level
 # -----------------------------------------------------------------------------
 
+# The level is extracted again with the corner's capacitance, 1.12 times
+# nominal at slow and 0.88 at fast, as sign-off extracts it. With the nominal
+# file at every corner the slow model was faster and the fast model slower
+# than the layout that sign-off times.
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+set scale(slow) 1.12
+set scale(typ)  1.0
+set scale(fast) 0.88
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+adjust_rc -res_factor 1.0 -cc_factor $scale($corner) -gndc_factor $scale($corner)
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # write_timing_model counts an input's driving cell into every arc from that
 # input, the clock's included, so the model is written from a copy of the

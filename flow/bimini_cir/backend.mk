@@ -55,6 +55,11 @@ export CLOCK_FANOUT_LIMIT = 8
 # arrival among them: below both core_clk taps, below the smp_clk west tap and
 # below host_clk's root. Unbalanced, the core_clk west tap's branches arrived
 # at 1.4 to 2.6 ns and the east tap's at 3.7 to 4.5 ns, at the slow corner.
+# The delay that all branches below one buffer need goes in front of that
+# buffer, and the slices' gates are split apart from the west column's own
+# branches for it. With a chain of its own on every branch (1.7 ns in the
+# west column), the derates on those chains cost the sample FIFO's read path
+# 0.27 ns of setup on the routed top (sign-off at e597322).
 export CLOCK_BALANCE = core_clk smp_clk:west host_clk
 
 # Clusters of 8 within 100 um and trunk buffers spaced by the tree builder
@@ -103,6 +108,12 @@ export DRT_END_ITERATION = 30
 # The routed top is repaired on its extracted parasitics. Shift hold between
 # the host and core branches of scan_clk comes back once the rebuilt scan_clk
 # wires are routed, so a second round repairs it on their extracted wires.
+# Each round also measures the columns' difference in core_clk arrival and
+# trims the east tap's delay line to it. The tree stage's estimate put the
+# east column level with the west, where the extracted layout has it 0.85 ns
+# early: its 2,560 um trunk, mostly on Metal3, came to 0.48 pF in the
+# estimate and 0.28 pF extracted at slow. The estimate at global route read
+# 0.09 ns, so balancing there would not have found it either.
 export ECO_REPAIR = 1
 export ECO_ROUNDS = 2
 
