@@ -5,10 +5,10 @@
 SIGNOFF_CORES ?= 8
 CHECK_OUT     := build/signoff
 
-.PHONY: test test-model test-units test-function test-early
+.PHONY: test test-model test-units test-crossing test-function test-early
 
-test: test-model test-units test-function ci-place test-early
-	@echo "test: 6 passed, 0 failed"
+test: test-model test-units test-crossing test-function ci-place test-early
+	@echo "test: 7 passed, 0 failed"
 
 # Reference model and unit benches
 test-model:
@@ -17,6 +17,11 @@ test-model:
 test-units:
 	python3 tests/slice/run_slice.py
 	python3 tests/unit/run_units.py
+
+# Bench runs with hold checks bound into the RTL, which the sign-off bench
+# cannot carry because it sees only the ports
+test-crossing:
+	python3 tests/crossing/run_crossing_hold.py
 
 # Bench, mutants and, from RTL freeze on, coverage on the RTL
 test-function:
