@@ -5,10 +5,10 @@
 SIGNOFF_CORES ?= 8
 CHECK_OUT     := build/signoff
 
-.PHONY: test test-model test-units test-crossing test-function test-early
+.PHONY: test test-model test-units test-crossing test-lanes24 test-function test-early
 
-test: test-model test-units test-crossing test-function ci-place test-early
-	@echo "test: 7 passed, 0 failed"
+test: test-model test-units test-crossing test-lanes24 test-function ci-place test-early
+	@echo "test: 8 passed, 0 failed"
 
 # Reference model and unit benches
 test-model:
@@ -22,6 +22,8 @@ test-units:
 # cannot carry because it sees only the ports
 test-crossing:
 	python3 tests/crossing/run_crossing_hold.py
+
+include tests/lanes24/lanes24.mk
 
 # Bench, mutants and, from RTL freeze on, coverage on the RTL
 test-function:
