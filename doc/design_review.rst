@@ -256,9 +256,11 @@ is fixed in the specification.
        lost.
      - moderate
      - ``4 * LANES`` words are reserved, and the ring takes the rest.
-     - Block simulation at LANES 24 with four STS segments. STS segments run
-       at the chosen LANES.
-     - fixed in the RTL by the parameter; at LANES 16 the bench covers 64 reserved words; 24 lanes was not built
+     - Top testbench at LANES 24 (``make test-lanes24``, in CI): all twelve
+       bench runs on case files from the model at 24 lanes, four STS segments
+       in workload, sizes_b and full_scale. STS segments runs of the sign-off
+       bench at the release value of 16.
+     - passed: 12 of 12 runs, 1,184 STS taps above lag 63 match the model; with the ring moved back to word 64 the runs fail at tap 64 (lanes24_sts, 230dbae)
 
 4 Changes after the review
 ==========================

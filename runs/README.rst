@@ -52,4 +52,6 @@ bimini_cir_eco_3         e597322  bimini_cir     final     +0.198    0.000     +
 bimini_cir_signoff_4     e597322  bimini_cir     signoff   -0.074    -0.154    +0.017     0      0           829,840
 bimini_cir_signoff_5     26d5873  bimini_cir     signoff   -0.074    -0.154    +0.017     0      0           829,840
 crossing_hold_assertions 318a80c  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+=======
+lanes24_sts              230dbae  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
