@@ -72,9 +72,11 @@ The findings on the plan are listed below.
      - Slice macros are placed R0 along the north edge. The ``sts_store``
        macros are placed R90 and the output buffer R270, pins facing the
        logic.
-     - Flow check of macro orientation and pin edge. First slice placement
-       and global route with no overflow at the macros.
-     - passed: slice floorplan check and global route without overflow, commit d54ed43; top floorplan check, commit 16a681a
+     - Floorplan checks of each level's check stage: scripts/check_floorplan.py
+       (slice macros R0, signal pins on the south edge, in CI through
+       ``make ci-place``) and scripts/top_check_floorplan.py (sign store R90,
+       output buffer R270). Slice global route with no overflow.
+     - passed: slice floorplan check (every CI run, make ci-place); global route without overflow (cir_slice_signoff_1, d54ed43); top floorplan check (bimini_cir_place_repair, 0bd4bef)
    * - DR-05
      - Swapping roles at the end of each preamble let CORR read the previous
        frame's bank, or ``first_path`` read the raw accumulation.
@@ -126,8 +128,10 @@ The findings on the plan are listed below.
      - moderate
      - Crossings are bounded at 5.0 ns, and pointer flops stay off offset
        clock branches.
-     - Sign-off constraint checks. Offset record script.
-     - sign-off sdc, exceptions and constrained passed on the routed top (bimini_cir_signoff_1, 17a40b5); offset record open: sample FIFO Gray pointer flops sit on the west tap's offset branch at -2.1 ns (checks, 17a40b5)
+     - Sign-off checks sdc, constrained and exceptions. Offset record check
+       (checks/offset_record.py, ``make check-offsets``), which fails a Gray
+       pointer flop on an offset branch.
+     - sign-off sdc, exceptions and constrained passed on the routed top (bimini_cir_signoff_1, 17a40b5); offset record open: after the ECO, 24 Gray pointer flops of the command and result FIFOs sit in the east column about 0.8 ns late (make checks on e597322, bimini_cir_eco section 5)
    * - DR-11
      - The command FIFO carried words without tlast, so a packet shorter than
        its header made the parser take the next header as payload and lose
@@ -144,8 +148,9 @@ The findings on the plan are listed below.
      - moderate
      - ``armed`` crosses through a ``bit_sync``, acceptance is decided in
        smp_clk, and refused markers are counted.
-     - Marker timing run. Sign-off crossing check.
-     - passed: bench run review_frames; crossing check on the final netlist, commit d2c71ac
+     - Marker timing runs review_frames and sweep_marker. Sign-off crossings
+       check.
+     - passed: bench run review_frames; crossings check on the final netlist, 10 of 10 items (bimini_cir_signoff_2, 590885e)
    * - DR-13
      - The kit has SRAM timing views for the fast side only at
        fast_1p32V_m55C, so macro-pin hold at fast_1p32V_m40C rests on a view
@@ -154,7 +159,7 @@ The findings on the plan are listed below.
      - Macro-pin figures at the fast corner are marked as estimates in the
        documents and run records.
      - Sign-off timing and hold at both corners, with the estimates marked
-     - followed in every run record, last in bimini_cir_full_pass (fast hold +0.023 ns at the flow's final stage, an estimate)
+     - followed in the run records and the runs table, last in bimini_cir_full_pass (slice hold +0.067 ns at fast, on the SRAM's -55 C view, an estimate)
    * - DR-14
      - Storing the 40-bit marker timestamp in all 16 FIFO entries costs about
        1,480 cells, 10% of the top, for a value read once a frame.
@@ -162,8 +167,8 @@ The findings on the plan are listed below.
      - One 40-bit smp_clk register captures it at the accepted marker, and
        core_clk reads it as stable data.
      - Sustained workload run, which checks each timestamp. Sign-off
-       crossing check.
-     - passed: bench run workload; crossing check on the final netlist, commit d2c71ac
+       crossings check.
+     - passed: bench run workload; crossings check on the final netlist, 10 of 10 items (bimini_cir_signoff_2, 590885e)
    * - DR-15
      - In a frame without STS nothing reads the FIFO after ACC while the
        front end keeps sending, so the FIFO overflows in 16 words.
@@ -180,15 +185,18 @@ The findings on the plan are listed below.
      - The enable flops are balanced leaves placed beside the gates, with
        about 3.4 ns for the path. An early branch stays within 1.5 ns and is
        recorded.
-     - Offset record script. Sign-off gating checks at the slow corner.
-     - open: on the routed top 1,401 sinks run as offsets and 296 of them beyond 1.5 ns (offset record, checks, 17a40b5)
+     - Offset record check (checks/offset_record.py, ``make
+       check-offsets``), which fails an offset beyond 1.5 ns. Sign-off
+       gating slack at the slow corner.
+     - at 17a40b5, 296 of 1,401 offset sinks were beyond 1.5 ns (bimini_cir_full_pass); on the routed ECO layout (e597322) the largest offset is 1.063 ns and the offset record fails only on the 24 Gray pointer flops of DR-10 (make checks, bimini_cir_eco section 5), and sign-off slack misses only three setup endpoints of the sample FIFO read path (bimini_cir_signoff_5)
    * - DR-17
      - Macro input hold is about 1.0 ns at the slow corner, so a repair sized
        at the fast corner alone leaves about -0.1 ns on each DIN pin at slow.
      - moderate
      - Hold is repaired at the slow and fast corners together.
-     - Sign-off hold at both corners. Hold-buffer share script.
-     - slice: hold +0.067 ns at fast (cir_slice_signoff_5, 17a40b5); top: functional hold met at slow and fast, hold buffers 3.86% of cell area (bimini_cir_signoff_1 and checks, 17a40b5); shift hold -0.963 ns open
+     - Sign-off hold at both corners. Hold-buffer share check
+       (checks/hold_share.py, ``make check-hold-share``).
+     - slice: hold +0.067 ns at fast (cir_slice_signoff_5, 17a40b5); top: functional hold met at slow and fast, hold buffers 3.86% of cell area (bimini_cir_signoff_1 and checks, 17a40b5); after the ECO, shift hold met too (bimini_cir_signoff_4) and hold buffers 4.77% (make checks on e597322, bimini_cir_eco section 5)
    * - DR-18
      - With L = 16 the terms of one lag lie at a stride of 4 words over all
        N_SYM words, so a pass of K + 7 reads (38 for K = 31) gives each lane
@@ -313,9 +321,10 @@ gated register in all twelve bench runs), and the rows are below.
        the record path, each enabled from a flop one cycle ahead of its first
        load. The sample FIFO write data is held at zero outside written
        words, and the command FIFO stores per entry.
-     - All twelve bench runs with a load coverage probe. Idle power check on
-       the final netlist.
-     - passed: armed idle 8.70% of full load on the final netlists with extracted parasitics (checks, 17a40b5)
+     - All twelve bench runs on the RTL and both netlists (sign-off bench and
+       gatesim checks). Idle power check on the final netlists
+       (checks/idle_power.py, ``make check-idle-power``).
+     - passed: bench and gatesim (bimini_cir_signoff_5); armed idle 8.70% of full load on the final netlists with extracted parasitics (checks, 17a40b5), passed again on the ECO layout (bimini_cir_eco section 5)
    * - DR-26
      - With one core_clk tree for both columns, its root lies over the slices
        and every sink's clock crosses the slice column once or twice (0.62 to
@@ -323,5 +332,6 @@ gated register in all twelve bench runs), and the rows are below.
      - moderate
      - core_clk is split at its mux into a west and an east tap with a tree
        each, and a gate with registers in both columns has a copy in each.
-     - Clock insertion and skew check on the routed top. Offset record.
+     - Clock tree check (checks/clock_tree.py, ``make check-clock-tree``) on
+       the routed top. Offset record check (checks/offset_record.py).
      - routed top: core_clk insertion 4.952 ns to any slice sink, skew 0.493 ns in the main group, but the east column stands about 0.8 ns late as offsets with 24 Gray pointer flops, open (checks, e597322)
