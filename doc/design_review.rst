@@ -268,7 +268,7 @@ is fixed in the specification.
        bench runs on case files from the model at 24 lanes, four STS segments
        in workload, sizes_b and full_scale. STS segments runs of the sign-off
        bench at the release value of 16.
-     - passed: 12 of 12 runs, 1,184 STS taps above lag 63 match the model; with the ring moved back to word 64 the runs fail at tap 64 (lanes24_sts, 230dbae)
+     - passed: 12 of 12 runs, 1,184 STS taps above lag 63 match the model; with the ring moved back to word 64 the runs fail at tap 64 (lanes24_sts, 08c22ba)
 
 4 Changes after the review
 ==========================

@@ -51,7 +51,6 @@ bimini_cir_signoff_3     87976b1  bimini_cir     signoff   -0.429    -0.75     -
 bimini_cir_eco_3         e597322  bimini_cir     final     +0.198    0.000     +0.111     0      0 markers   n/a
 bimini_cir_signoff_4     e597322  bimini_cir     signoff   -0.074    -0.154    +0.017     0      0           829,840
 bimini_cir_signoff_5     26d5873  bimini_cir     signoff   -0.074    -0.154    +0.017     0      0           829,840
-crossing_hold_assertions 318a80c  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
-=======
-lanes24_sts              230dbae  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+crossing_hold_assertions 50ae291  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+lanes24_sts              08c22ba  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -82,7 +82,7 @@ Sign-off mutants                                 Not carried, the mutated top is
 3 Results
 ---------
 
-``make test-crossing`` on commit 318a80c passed all twelve runs. The counts
+``make test-crossing`` on commit 50ae291 passed all twelve runs. The counts
 per run are given below. Records are the frame records that the bench
 accepted, marker the marker windows closed by ``accept``, armed_s the
 ``armed_s`` windows, and reads the markers accepted on the write side inside
@@ -154,7 +154,7 @@ checker stayed silent as it should.
 5 Sign-off bench
 ----------------
 
-The sign-off bench and design checks were run on commit 318a80c, whose
+The sign-off bench and design checks were run on commit 50ae291, whose
 testbench is unchanged::
 
     signoff run signoff/bimini_cir.toml --only lock,design,bench --out build/signoff/assert_bench -j 3

@@ -15,7 +15,7 @@ taps above lag 63 reach the host and no record beat overwrites them. The
 sign-off bench cannot override ``LANES``, which is a parameter of ``cir_pkg``,
 so the run is separate from it.
 
-The RTL of commit 230dbae was built with Verilator 5.046 (``-DFUNCTIONAL``,
+The RTL of commit 08c22ba was built with Verilator 5.046 (``-DFUNCTIONAL``,
 the kit's functional SRAM models and ``tb/cell_models.sv``). Only the
 ``LANES`` line of ``cir_pkg`` was changed, in a copy under build/lanes24, so
 all four slices hold 24 lanes. The testbench ``tb/bimini_cir_tb.sv`` was used
