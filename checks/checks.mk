@@ -83,8 +83,11 @@ check-channels:
 	$(call check_run,$(ODB_CHECK) checks/slice_channels.py $(TOP_DB),channels)
 
 check-hold-share:
-	$(call check_run,$(ODB_CHECK) checks/hold_share.py $(SLICE_DB) cir_slice \
-	  && $(ODB_CHECK) checks/hold_share.py $(TOP_DB) bimini_cir,hold-share)
+	$(call check_run,rm -f $(CHECKS_OUT)/hold_area_*.txt \
+	  && $(ODB_CHECK) checks/hold_share.py $(SLICE_DB) cir_slice $(CHECKS_OUT)/hold_area_cir_slice.txt \
+	  && $(ODB_CHECK) checks/hold_share.py $(TOP_DB) bimini_cir $(CHECKS_OUT)/hold_area_bimini_cir.txt \
+	  && python3 checks/hold_share.py --block $(CHECKS_OUT)/hold_area_cir_slice.txt \
+	     $(CHECKS_OUT)/hold_area_bimini_cir.txt,hold-share)
 
 check-topmetal2:
 	$(call check_run,$(ODB_CHECK) checks/topmetal2_spacing.py $(TOP_LAYOUT),topmetal2)
