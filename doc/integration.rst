@@ -7,160 +7,627 @@ bimini-cir integration notes
 
 bimini-cir is one UWB ranging and pulse-shape analysis channel of the analysis
 ASIC, which places four copies, one per test port. It is a hard block in IHP
-SG13G2 containing four placed copies of the correlator slice ``cir_slice`` and
-15 SRAM macros. Its outline is 3,051.84 x 2,468.34 um and is fixed at RTL freeze.
-The ports, packets, records and reset behaviour are specified in the bimini-cir
-interface and register datasheet, and the design in the bimini-cir
-specification.
+SG13G2 of 3,051.84 x 2,468.34 um, fixed at RTL freeze, with one supply (VDD
+and VSS at 1.2 V nominal). It contains four placed copies of the correlator
+slice ``cir_slice`` in one column (``u_slice0`` in the north), each with three
+SRAM macros, and three SRAM macros of its own, 15 in all. The ports, packets,
+records and reset behaviour are specified in the bimini-cir interface and
+register datasheet, and the design in the bimini-cir specification.
 
-2 Hand-off
-==========
+The block is not signed off. The slice gives SIGNOFF PASS, and the top gives
+SIGNOFF OPEN with one miss of 0.074 ns of core_clk setup. Section 11 lists
+every miss and open item.
 
-The views below are handed to chip integration. ``make handoff`` collects
-them from the final databases of both levels into ``build/handoff/``, with a
-manifest of the size and SHA-256 of every file. It builds no layout, so both
-levels must first be taken through their final stage, which ``make signoff``
-does before it judges them. The GDS of the block contains the four slices and the
-SRAMs, so the slice's own GDS, abstract and models serve reference and
-flat analysis only.
+Every measured figure below names the run and commit it comes from. The runs
+are listed in the table below, and a run on a new layout replaces them.
 
-The table gives each view and whether its file has been built. Both levels'
-views were built by ``make handoff-slice handoff-top`` from the final
-databases of commit 17a40b5. The slice passes sign-off, and its rebuilt
-layout is the same. The block's views describe the layout of 17a40b5, which
-the repaired layout of commit e597322 replaced, and they were not rebuilt
-from it. That layout is not signed off either (its open items stand in
-``signoff/pending``). The offset record fails its own check, so ``make
-handoff`` stops before the record and the manifest.
+======================== =============================== ==============================================
+Run                      Commit                          Content
+======================== =============================== ==============================================
+bimini_cir_signoff_5     26d5873, layout of e597322      Sign-off of the top, SIGNOFF OPEN, 29 passed,
+                                                         open: slack
+bimini_cir_signoff_4     e597322                         Sign-off of the same layout, figures recorded
+                                                         in ``runs/signoff.csv``
+cir_slice_signoff_6      3412b06                         Sign-off of the slice, SIGNOFF PASS, 29 passed
+checks                   e597322 (top), 3412b06 (slice)  ``make checks`` on the final databases
+final DEF                e597322 (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
+======================== =============================== ==============================================
 
-=============================== =========== =================================== =================
-View                            Level       Variants                            Status
-=============================== =========== =================================== =================
-GDS                             cir_slice   one                                 built
-                                bimini_cir  one, slices and SRAMs included      built, not signed off
-LEF abstract                    cir_slice   one                                 built
-                                bimini_cir  one                                 built, not signed off
-Liberty timing model            cir_slice   slow_1p08V_125C, typ_1p20V_25C,     built
-                                            fast_1p32V_m40C
-                                bimini_cir  the same three                      built, not signed off
-Netlist                         cir_slice   routed, without fill cells          built
-                                bimini_cir  routed, without fill cells          built, not signed off
-SPEF                            cir_slice   slow (maximum RC), typ, fast        built
-                                            (minimum RC)
-                                bimini_cir  the same three                      built, not signed off
-SDC                             cir_slice   func, shift                         built
-                                bimini_cir  func, shift                         built
-Offset record                   bimini_cir  one, slices included                not built (check fails)
-Manifest                        both        one                                 not yet built
-=============================== =========== =================================== =================
+2 Hand-off views
+================
 
-Each timing model is written from the routed level and its SPEF in an
-OpenROAD session that holds only its own corner, from the level's functional
-constraints without ``set_driving_cell``. The chip's own driving cells
-therefore apply in full. The block's models take each slice from the routed
-slice's own models, which the block's flow and sign-off read as well.
-The SPEF is extracted with the platform's nominal rules, and the slow and fast
-files scale every resistance and capacitance by 1.12 and 0.88. The block's
-SPEF holds only its own nets, and each slice instance takes the slice's SPEF.
+``make handoff`` collects the views below from the final databases of both
+levels into ``build/handoff/``, with ``manifest.txt``, which gives the size
+and SHA-256 of every file. It builds no layout, so both levels must first be
+taken through their final stage, which ``make signoff`` does. The block's GDS
+contains the four slices and the SRAMs, so the slice's own views serve
+reference and flat analysis only.
 
-The kit has SRAM timing views for the fast side only at fast_1p32V_m55C, so
-the fast Liberty models and every fast-corner figure at a macro pin are
-estimates. The offset record lists each register whose clock is scheduled
-apart from its tree, with the path that needed it and the offset, which is at
-most 1.5 ns. Chip-level timing that reads the netlists and SPEF needs it.
+The files and the state of the last hand-off build are listed below. That
+build ran on the final databases of commit 17a40b5. The slice's layout of
+17a40b5 is the one signed off in ``cir_slice_signoff_6``. The block's layout
+of 17a40b5 was replaced by the repaired layout of e597322, from which no view
+has been built.
 
-The SDCs count the port budgets from the mean clock arrival at the port
-registers, which they take from ``/opt/signoff/sdc.tcl`` of the installed
-sign-off command. They are therefore read where that command is installed.
+============================================ ============================================ ===========================
+File under ``build/handoff/``                Content                                      Last build
+============================================ ============================================ ===========================
+``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        17a40b5, not rebuilt
+``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     17a40b5, not rebuilt
+                                             obstructions on every routing layer
+``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            17a40b5, not rebuilt
+``netlist/bimini_cir.v``                     Routed netlist without fill cells            17a40b5, not rebuilt
+``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           17a40b5, not rebuilt
+``sdc/bimini_cir.sdc``                       Functional constraints                       current
+``sdc/bimini_cir_shift.sdc``                 Scan shift constraints                       current
+``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    17a40b5, signed-off
+                                                                                          layout
+``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  17a40b5, written before
+                                                                                          per-corner extraction
+``netlist/cir_slice.v``                      Routed slice netlist without fill cells      17a40b5, signed-off
+                                                                                          layout
+``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             17a40b5, signed-off
+                                                                                          layout
+``sdc/cir_slice.sdc``                        Slice functional constraints                 current
+``sdc/cir_slice_shift.sdc``                  Slice scan shift constraints                 current
+``offsets.txt``                              Offset record, slices included (10.1)        not built, check fails
+``manifest.txt``                             Size and SHA-256 of each file                not built
+============================================ ============================================ ===========================
 
-3 Clocks
+The block's SPEF holds only its own nets, and each slice instance takes the
+slice's SPEF. Chip-level timing that reads the netlists and SPEF needs the
+offset record as well.
+
+3 Pins
+======
+
+3.1 Block pins
+--------------
+
+Signal pins are placed by interface on three edges, and the north edge has
+none. West and east pins are Metal3 rectangles of 0.72 um into the die by
+0.20 um at a pitch of 2.52 um. South pins are Metal2 rectangles of 0.20 um by
+0.72 um into the die at a pitch of 4.80 um. The pins are listed below in order
+from south to north, or from west to east on the south edge, with the
+positions of their centres (final DEF, e597322).
+
+======= ======= ============================================== ==================
+Edge    Layer   Ports                                          Centre (um)
+======= ======= ============================================== ==================
+West    Metal3  ``sample_data[0]`` to ``sample_data[63]``      y 1,065.12 to
+                                                               1,223.88
+West    Metal3  ``sample_valid``, ``smp_clk``, ``smp_rst_n``   y 1,226.40 to
+                                                               1,231.44
+West    Metal3  ``core_clk``                                   y 1,233.96
+West    Metal3  ``core_rst_n``, ``scan_clk``, ``sample_frame`` y 1,236.48 to
+                                                               1,241.52
+West    Metal3  ``sample_data[64]`` to ``sample_data[127]``    y 1,244.04 to
+                                                               1,402.80
+East    Metal3  ``res_tdata[63]`` to ``res_tdata[0]``          y 652.68 to 811.44
+East    Metal3  ``res_tvalid``, ``res_tlast``, ``res_tready``  y 813.96 to 819.00
+East    Metal3  ``host_clk``, ``host_rst_n``, ``cmd_tready``,  y 1,643.46 to
+                ``cmd_tlast``, ``cmd_tvalid``                  1,653.54
+East    Metal3  ``cmd_tdata[0]`` to ``cmd_tdata[31]``          y 1,656.06 to
+                                                               1,734.18
+South   Metal2  ``test_mode``, ``scan_en``                     x 444.48, 449.28
+South   Metal2  ``scan_in[0]`` to ``scan_in[7]``               x 454.08 to 487.68
+South   Metal2  ``scan_out[0]`` to ``scan_out[7]``             x 492.48 to 526.08
+======= ======= ============================================== ==================
+
+The block has 257 signal pins. VDD and VSS are its TopMetal2 straps (section
+4). Signals inside the block use every layer up to TopMetal1, and the
+abstract obstructs every routing layer over the block, so chip signals do not
+cross it.
+
+3.2 Slice pins
+--------------
+
+The slice is placed inside the block only, and the chip connects to none of
+its pins. Its pins are given for flat analysis. They are Metal3 rectangles of
+1.00 um into the die by 0.20 um on the west and east edges of the 2,190.72 x
+532.98 um slice, listed below from south to north (final DEF, 3412b06).
+
+======= ======= ======================================================== ====================
+Edge    Layer   Ports                                                    Centre (um)
+======= ======= ======================================================== ====================
+West    Metal3  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,   y 14.70 to 84.84
+                ``rst_n``, ``slice_index``, ``ctrl_*``
+West    Metal3  ``spine_acc``, ``spine_data[0]`` to ``spine_data[56]``   y 86.52 to 186.90
+West    Metal3  ``core_clk``                                             y 190.26
+West    Metal3  ``spine_data[57]`` to ``spine_data[127]``, the other     y 192.36 to 366.24
+                ``spine_*``, ``sign_*``
+East    Metal3  ``res_busy``, ``res_data[0]`` to ``res_data[95]``,       y 15.54 to 365.40
+                ``res_sat``, ``res_valid``
+======= ======= ======================================================== ====================
+
+The slice's supply pins are 29 VDD and 29 VSS TopMetal1 stripes of 2.20 um,
+running north to south over its whole height at a pitch of 75.60 um. The
+slices are placed R0 with their west edges at x 430.56 um and their south
+edges at y 1,806.84, 1,247.40, 687.96 and 128.52 um for ``u_slice0`` to
+``u_slice3`` (checks, e597322).
+
+4 Power
+=======
+
+4.1 Grid connection
+-------------------
+
+The block's supply pins are its TopMetal2 straps, which run east to west over
+the whole core, slices included. TopMetal2 is the kit's top metal, so the chip
+grid reaches the straps at their ends on the west and east edges, where its
+own TopMetal2 lines continue them. The straps are listed below (final DEF,
+e597322).
+
+=================================== ===============================================
+Item                                Value
+=================================== ===============================================
+Layer                               TopMetal2, east to west
+Width                               4.80 um
+Pitch of each net                   50.86 um, an eleventh of the slice pitch
+VDD to VSS, centre to centre        25.43 um
+Straps                              47 VDD, centres y 62.55 to 2,402.11 um,
+                                    and 48 VSS, centres y 37.12 to 2,427.54 um
+Ring lines on TopMetal2             VDD at y 13.54 and 2,454.80 um, VSS at y 23.34
+                                    and 2,445.00 um
+Ends                                x 11.14 um and x 3,040.70 um, 11.14 um inside
+                                    the west and east die edges
+=================================== ===============================================
+
+Below the straps, TopMetal1 stripes of 2.20 um at a pitch of 75.60 um join the
+top's Metal1 rails, and TopMetal1 stripes at 20.00 um join the macros' Metal4
+pins (VDD!, VDDARRAY! and VSS!). VDDARRAY! is tied to VDD. The straps join the
+slices' TopMetal1 stripes through vias alone.
+
+No TopMetal2 line of the block is wider than 5 um (checks, e597322). Where a chip TopMetal2 line wider than 5 um runs beside a
+block strap for more than 50 um, the two must be kept 5 um apart (the kit's
+rule TM2.bR).
+
+4.2 Static IR drop
+------------------
+
+The requirements allow 3% static drop per rail from the supply to the cells.
+The drops of the levels add: the slice's grid from its TopMetal1 pins, the
+top's grid from the strap ends to the slice pins and the top's cells, and the
+chip's grid up to the strap ends. The project's IR check feeds the top at the
+strap ends within 50 um of the die edge, at the typical corner (1.2 V) with
+the workload's activity, and loads each slice with the power of its own
+session. The table below gives the block's own drop and the share left to the
+chip, 3% less the sum of both levels (checks, e597322 and 3412b06).
+
+====== ======================= ======================= ======================= =======================
+Rail   Top, strap ends to      Slice, worst of four,   Block, top and slice    Left to the chip
+       cells and slice pins    from its pins           added
+====== ======================= ======================= ======================= =======================
+VDD    8.91 mV, 0.742%         11.40 mV, 0.950%        20.31 mV, 1.692%        1.308%, 15.69 mV
+VSS    8.13 mV, 0.678%         2.54 mV, 0.212%         10.67 mV, 0.890%        2.110%, 25.33 mV
+====== ======================= ======================= ======================= =======================
+
+The sum takes each level's worst point, which need not lie over the other's,
+so the block's drop is at most this figure. The top's grid carried 183.0 mW in
+that session, of which 36.69 mW is the top's own and 36.5 to 36.6 mW each
+slice's (checks, e597322). Sign-off's own IR check feeds the whole length
+of every strap and reads lower, 0.162% on VDD and 0.168% on VSS for the top
+(bimini_cir_signoff_5, 26d5873).
+
+5 Clocks
 ========
+
+5.1 Clock ports
+---------------
 
 The block takes four clocks, and the clock muxes for scan are inside it. The
 three functional clocks are asynchronous to each other and need no phase
-relation at the chip level.
+relation at chip level. The clock ports are listed below.
 
-=========== ============ =================== ======================================
-Clock       Frequency    Source              Insertion delay inside the block
-=========== ============ =================== ======================================
-core_clk    140 MHz      ASIC PLL            at most 5.1 ns to any slice register
-smp_clk     124.8 MHz    capture front end   at most 2.7 ns
-host_clk    100 MHz      host bridge         at most 2.7 ns
-scan_clk    25 MHz       test pin            shift mode only
-=========== ============ =================== ======================================
+=========== ============ =================== ================== ====================================
+Clock       Frequency    Source              Pin                Registers
+=========== ============ =================== ================== ====================================
+core_clk    140 MHz      ASIC PLL            west, y 1,233.96   Everything but the two below, all
+                                                                four slices
+smp_clk     124.8 MHz    capture front end   west, y 1,228.92   Sample port, FIFO write side,
+                                                                marker logic, timestamp
+host_clk    100 MHz      host bridge         east, y 1,643.46   Command slave, result master
+scan_clk    25 MHz       test pin            west, y 1,239.00   All flops and macros, shift only
+=========== ============ =================== ================== ====================================
 
-Skew inside the block is at most 0.8 ns, apart from the recorded offsets. The
-Liberty models carry the insertion delay to the port registers, so a chip
-clock tree built with them balances the chip's registers at each interface to
-the block's port registers.
+5.2 Insertion delay, skew and offsets
+-------------------------------------
 
-4 Resets
+The clock tree check measures every sink of both levels at the slow corner,
+slice registers included. Skew is the spread of a clock's main group, the
+0.8 ns window that holds most of its sinks, and every sink outside it is a
+scheduled offset from the group's mean. The figures are listed below (checks,
+e597322 and 3412b06).
+
+=========== ============= ============= ============ ============ =====================================
+Clock       Insertion     Limit         Main group   Skew         Offsets
+                                        mean         (limit 0.8)
+=========== ============= ============= ============ ============ =====================================
+core_clk    4.952 ns to   5.1 ns        3.888 ns     0.493 ns     2,971 east-column sinks, largest
+            a slice sink                                          +1.063 ns (limit 1.5)
+smp_clk     2.047 ns      2.7 ns        1.931 ns     0.189 ns     none
+host_clk    1.688 ns      2.7 ns        1.590 ns     0.230 ns     none
+=========== ============= ============= ============ ============ =====================================
+
+The core_clk group holds 11,021 of 13,992 sinks, smp_clk has 2,344 sinks and
+host_clk 402. The slice's own share of the core_clk insertion is 1.79 ns in
+its slow timing model (bimini_cir_clock_balance, ce1b1b6). The check does not
+measure scan_clk. In shift, sign-off reads a mean scan_clk arrival of 4.925 ns
+at slow and a spread of 0.739 ns at the eight scan port registers, against its
+limit of 1.2 ns (bimini_cir_signoff_5, 26d5873).
+
+The east column's core_clk sinks stand as offsets because the ECO's delay on
+the east core_clk tap came out at about 1.65 ns where 0.89 ns was planned.
+Among them are 24 Gray pointer flops of the command and result FIFOs, at +0.78
+to +0.83 ns, which the specification keeps off offset branches (section 11).
+
+5.3 Balance at chip level
+-------------------------
+
+The port budgets of the constraints count from the mean clock arrival at the
+block's registers (section 8), so a chip register that talks to the block must
+see its clock edge when the block's registers do. The mean arrivals are listed
+below (bimini_cir_signoff_5, 26d5873). Each timing model gives the block's
+latency at its clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and its port setup, hold and clock-to-output
+arcs are referred to the clock pin, so they include the latency.
+
+=========== ========== ============= ============= ============= =============================
+Clock       Mode       Slow          Typical       Fast          Port register farthest from
+                                                                 the mean, at slow
+=========== ========== ============= ============= ============= =============================
+core_clk    func       4.429 ns      2.807 ns      1.875 ns      no data port
+smp_clk     func       1.909 ns      1.213 ns      0.810 ns      0.096 ns, 130 registers
+host_clk    func       1.572 ns      0.983 ns      0.648 ns      0.109 ns, 108 registers
+scan_clk    shift      4.925 ns      3.103 ns      2.084 ns      0.739 ns, 8 registers
+=========== ========== ============= ============= ============= =============================
+
+The chip's clock tree should therefore take each block clock pin as a sink
+with this latency, and balance the capture front end's registers against
+smp_clk, the host bridge's registers against host_clk and the tester's scan
+registers against scan_clk. core_clk carries no synchronous data port. Only
+``core_rst_n`` and, in operation, the static scan ports are timed against it,
+and those are bounded without a clock relation, so the chip need not balance
+core_clk against its own registers.
+
+6 Resets
 ========
 
-The block has one active-low reset for each functional domain (``core_rst_n``,
-``smp_rst_n`` and ``host_rst_n``). Each is asserted asynchronously and released
-through a synchronizer inside the block, so the chip drives them directly and
-in any order. The minimum length, which assumes the three functional clocks
-running, and what each reset does alone are given in the interface datasheet,
-section 6. The timestamp counter restarts only with ``smp_rst_n`` (interface
-datasheet, section 3.4).
+The block has one active-low reset port for each functional domain. Each is
+asserted asynchronously into every domain it reaches and released there
+through a two-stage ``reset_sync`` in that domain. Each reset must be held low
+for at least 40 ns, four periods of host_clk, with all three functional clocks
+running. That covers the release in every domain, the four-stage armed
+handshake and the pointer synchronizers of each buffer that it clears. The
+resets reached in each domain are listed below.
 
-5 Port budgets
-==============
+============= =============================== =============================== ===============================
+Port          core_clk domain                 smp_clk domain                  host_clk domain
+============= =============================== =============================== ===============================
+core_rst_n    All core logic and the four     Sample FIFO write side, marker  Command slave and result master
+              slices. Sample FIFO read side.  logic, refused count. The       with their FIFO sides
+              Command FIFO read side, packet  timestamp keeps running.
+              state and output ring.
+smp_rst_n     Sample FIFO read side. The      Sample FIFO write side, marker  none
+              sequencer sees the sample side  logic, refused count and the
+              in reset.                       timestamp counter
+host_rst_n    Command FIFO read side, packet  none                            Command slave and result master
+              state and output ring                                           with their FIFO sides
+============= =============================== =============================== ===============================
 
-The budgets below count from the mean clock arrival at the block's port
-registers of the clock named. The minimum input and output delays are 0 ns.
+The chip may drive and release the three resets in any order. Inside the
+block the core reset is released in steps, because it spans the die. Its
+synchronizer releases two core_clk edges after ``core_rst_n`` rises, the west
+column and the slices two edges later, and the east column two edges after
+that. What each reset does to a frame, to the buffers and to the records, and
+the port behaviour during reset, are given in the interface datasheet,
+section 6. No port accepts a transfer while the logic behind it is in reset.
+
+With ``test_mode`` at 1 every ``reset_sync`` holds its reset inactive. After
+scan the flops hold shift data, so all three resets are asserted before
+functional use.
+
+7 Test mode and scan chains
+===========================
+
+In operation ``test_mode`` and ``scan_en`` are held at 0. With ``test_mode``
+at 1 a ``clock_mux`` at each functional clock root passes ``scan_clk`` to
+every flop and macro in place of core_clk, smp_clk and host_clk, and the
+resets are held inactive. With ``scan_en`` at 1 as well, the chains shift from
+``scan_in`` to ``scan_out`` on the south edge. The clock gates placed in the
+top take ``scan_en`` as their test enable, and the gates inside the units
+take ``test_mode``. The muxes are plain mux cells, because ``test_mode`` is
+static within a mode, so ``test_mode`` must change only while the clocks that
+it switches are stopped, to avoid a clock glitch.
+
+Every flop is on a chain. The chains are listed below (checks, e597322 and
+3412b06, which shifted a pattern through every chain).
+
+========= ======================= ============================================== =============
+Chain     Ports                   Flops                                          Length
+========= ======================= ============================================== =============
+0         scan_in[0], scan_out[0] Slice chain 0 of ``u_slice0`` to ``u_slice3``  2,400
+                                  in series, 600 each
+1         scan_in[1], scan_out[1] Slice chain 1, 600 each                        2,400
+2         scan_in[2], scan_out[2] Slice chain 2, 600 each                        2,400
+3         scan_in[3], scan_out[3] Slice chain 3, 599 each                        2,396
+4         scan_in[4], scan_out[4] Top flops on core_clk                          2,185
+5         scan_in[5], scan_out[5] Top flops on core_clk                          2,184
+6         scan_in[6], scan_out[6] Top flops on host_clk                          402
+7         scan_in[7], scan_out[7] Top flops on smp_clk                           2,344
+========= ======================= ============================================== =============
+
+The chains hold 16,711 flops, of which 2,399 are in each slice. Each of
+chains 4 to 7 holds one functional clock domain, so no shift path crosses
+between the functional clocks. At 25 MHz the longest chain shifts in 96 us
+(2,400 cycles).
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 every clock gate inside the units
+is open, so capture clocks every flop. Every FIFO entry then loads on each
+``scan_clk`` edge, and functional traffic in test mode is limited to
+one-word packets and records (interface datasheet, section 7).
+
+8 Constraints
+=============
+
+8.1 Functional mode
+-------------------
+
+``sdc/bimini_cir.sdc`` holds ``test_mode``, ``scan_en`` and ``scan_clk`` at 0.
+It drives every input from ``sg13g2_buf_4`` (pin X), loads every output with
+10 fF, and derates every cell and net delay by 0.95 early and 1.05 late (5%
+OCV). The clocks are listed below.
+
+=========== ============ ==================== ==================
+Clock       Period       Setup uncertainty    Hold uncertainty
+=========== ============ ==================== ==================
+core_clk    7.1428 ns    0.2143 ns (3%)       0.05 ns
+smp_clk     8.0128 ns    0.2404 ns (3%)       0.05 ns
+host_clk    10.0 ns      0.3 ns (3%)          0.05 ns
+=========== ============ ==================== ==================
+
+The port budgets count from the clock pin of the register nearest the mean
+arrival of all the block's registers on the clock named (section 5.3). The
+minimum input and output delays are 0 ns. The budgets are listed below.
 
 =============== ====== ========== ============ ============= =====================================
 Interface       Edge   Clock      Input delay  Output delay  Ports
 =============== ====== ========== ============ ============= =====================================
-Samples         west   smp_clk    3.2 ns       none          sample_data, sample_valid,
-                                                             sample_frame
-Commands        east   host_clk   5.0 ns       4.5 ns        cmd_tdata, cmd_tvalid, cmd_tlast in,
-                                                             cmd_tready out
-Results         east   host_clk   5.0 ns       4.5 ns        res_tdata, res_tvalid, res_tlast out,
-                                                             res_tready in
+Samples         west   smp_clk    3.2 ns       none          ``sample_data``, ``sample_valid``,
+                                                             ``sample_frame``
+Commands        east   host_clk   5.0 ns       4.5 ns        ``cmd_tdata``, ``cmd_tvalid``,
+                                                             ``cmd_tlast`` in, ``cmd_tready`` out
+Results         east   host_clk   5.0 ns       4.5 ns        ``res_tdata``, ``res_tvalid``,
+                                                             ``res_tlast`` out, ``res_tready`` in
 =============== ====== ========== ============ ============= =====================================
 
-The east edge has one input and one output figure, so ``cmd_tready`` takes
-the output budget and ``res_tready`` the input budget. Each port register sits
-beside its pin, with one exception. ``res_tready``
+Each port register sits beside its pin, with one exception. ``res_tready``
 drives the load enable of the result output register through one gate level
 and a buffer tree, because AXI4-Stream needs the ready to act in the cycle it
-arrives. It uses about 4.4 ns of the 4.7 ns that its budget leaves, so it must
-reach the pin within the 5.0 ns input delay.
+arrives. Its path inside the block takes what the budget leaves after the
+input delay and the uncertainty, so the chip must keep this pin within its
+5.0 ns input delay.
 
-6 Test mode
-===========
+The paths without a clock relation are bounded by ``set_max_delay
+-ignore_clock_latency`` and have no hold check. They are listed below.
 
-In operation ``test_mode`` and ``scan_en`` are held at 0. For scan shift both
-are 1, and ``scan_clk`` at 25 MHz replaces the three functional clocks at
-all flops and macros, with the resets held inactive. The eight chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. Chains 0 to 3 pass
-through the four slices in series and chains 4 to 7 hold the top's flops. The
-chain lengths and the shift-mode port budgets come with the netlist and the
-shift SDC.
+==================================================== ========== ===================================================
+Paths                                                Bound      Reason
+==================================================== ========== ===================================================
+core_clk to and from smp_clk, core_clk to and from   5.0 ns     A Gray pointer with 0.8 ns of launch skew settles
+host_clk                                                        within the 7.14 ns core_clk period, one bit at a
+                                                                time
+``core_rst_n``, ``smp_rst_n``, ``host_rst_n``        5.0 ns     Asynchronous assertion, released by reset_sync
+``scan_in`` in, ``scan_out`` out                     5.0 ns     Static in operation
+==================================================== ========== ===================================================
 
-The clock muxes are plain mux cells, because ``test_mode`` is static within a
-mode. ``test_mode`` must therefore change only while the clocks that it
-switches are stopped, to avoid a clock glitch. After scan the flops hold shift
-data, so the three resets are asserted before functional use.
+No crossing joins smp_clk and host_clk directly (specification, section
+5.2). The functional and shift files hold 20 exceptions, which cover 1,376
+endpoints (bimini_cir_signoff_5, 26d5873). The flow also reads the
+file with ``FLOW_SCAN_FREE`` set, which frees ``scan_en`` for buffering and
+bounds it to 35 ns. Sign-off and the chip read the file without it.
 
-7 Power
-=======
+8.2 Shift mode
+--------------
 
-The block has one supply, VDD and VSS at 1.2 V nominal, which also feeds the
-macros' array supply inside the block. The chip grid joins the block at its TopMetal2 straps.
-The slices' power pins are on TopMetal1 and are joined by the block's
-straps, so the chip does not connect to them. TopMetal2 over the block carries
-only those straps, and signals inside the block use all layers up to
-TopMetal1, so chip signals do not cross the block.
+``sdc/bimini_cir_shift.sdc`` holds ``test_mode`` and ``scan_en`` at 1 and the
+three functional clocks at 0. It has the same drivers, loads and derates as
+the functional mode. ``scan_clk`` has a period of 40.0 ns, a setup
+uncertainty of 1.2 ns (3%) and a hold uncertainty of 0.05 ns. ``scan_in`` and
+``scan_out`` take an input and an output delay of 10.0 ns and a minimum of
+0 ns, against the ``scan_clk`` register nearest the mean arrival. The tester
+holds the functional ports still during shift, so they, and the three resets,
+are bounded at 5.0 ns with no hold check.
 
-Where a chip TopMetal2 line wider than 5 um runs beside a block strap for more
-than 50 um, the two must be kept 5 um apart (the kit's rule TM2.bR).
+8.3 Slice
+---------
 
-The block's static IR drop limit is 3% per rail, counted from its TopMetal2
-straps, of which the top takes 1.5% and each slice 1.5%. The chip grid's drop
-up to the straps comes on top of that. In armed idle the block's standard-cell
-power is at most 15% of its power under the sustained workload. None of these
-figures has been measured yet.
+The slice's constraints serve flat analysis of the block. The slice's inputs
+come from top registers and its outputs go to top registers, and their
+budgets count from the mean core_clk arrival at the slice's registers, as
+listed below.
+
+======= ================== ================== ==================== ====================
+Mode    Input delay, max   Input delay, min   Output delay, max    Output delay, min
+======= ================== ================== ==================== ====================
+func    2.0 ns             0.1 ns             3.0 ns               0 ns
+shift   8.0 ns             0.1 ns             8.0 ns               0 ns
+======= ================== ================== ==================== ====================
+
+In shift the slice's ``core_clk`` port carries ``scan_clk`` from the top's
+mux, and ``rst_n`` is held at 1.
+
+8.4 Use outside the project
+---------------------------
+
+Every SDC sources ``/opt/signoff/sdc.tcl`` of the installed sign-off command
+for ``at_mean_arrival``, which picks the reference register on the routed
+level. They are therefore read where that command is installed. Elsewhere the
+reference must be supplied in its place, for example from the mean arrivals of
+section 5.3.
+
+9 Corners and timing models
+===========================
+
+Setup must be met at the slow corner and hold at the slow and fast corners,
+with the 5% derates of section 8. Sign-off times the typical corner as well,
+and takes power and clock slew there. The corners and what each reads are
+listed below.
+
+=================== ================================= ========================== ===========================
+Corner              Standard cells                    SRAM view                  Extraction
+=================== ================================= ========================== ===========================
+slow_1p08V_125C     sg13g2_stdcell_slow_1p08V_125C    slow_1p08V_125C            nominal, capacitance x 1.12
+typ_1p20V_25C       sg13g2_stdcell_typ_1p20V_25C      typ_1p20V_25C              nominal
+fast_1p32V_m40C     sg13g2_stdcell_fast_1p32V_m40C    fast_1p32V_m55C            nominal, capacitance x 0.88
+=================== ================================= ========================== ===========================
+
+The kit gives the SRAMs a fast view only at -55 C, so every fast-corner
+figure at a macro pin, and each fast model, is an estimate. The kit's
+extraction rules are nominal only, and sign-off scales capacitance by 1.12 at
+slow and 0.88 at fast.
+
+Each timing model is written in an OpenROAD session that holds its own corner
+only, because with several corners loaded the fast model took the slow
+corner's clock-to-output. The session extracts the routed level again with
+the kit's nominal rules, scales capacitance as sign-off does, and writes the
+model from a copy of the level's functional constraints without
+``set_driving_cell``, so the chip's own drivers apply in full. The copy keeps
+the derates. Whether the model's arcs carry the derate was not checked. The
+block's models take each slice from the slice's own model of the same corner.
+No hand-off model has been built this way yet. The last hand-off models
+(17a40b5) were written from the nominal extraction at every corner.
+
+The hand-off SPEF comes from a separate extraction (``scripts/handoff_spef.tcl``),
+which scales resistance as well as capacitance by 1.12 and 0.88. Its slow and
+fast files therefore differ from the parasitics that sign-off and the models
+use (section 11).
+
+10 Measured results
+===================
+
+10.1 Offset record
+------------------
+
+The offset record lists every sink outside its clock's main group, one line
+each, with the clock, the kind of sink, the offset in ns from the group's mean
+(slow corner, late arrival), the pin, and the clock tree cells from the port
+to the pin. Its figures are listed below (checks, e597322 and 3412b06).
+
+=================================== ================== ===========================================
+Figure                              Limit              Measured
+=================================== ================== ===========================================
+Offset sinks                        each recorded      2,971, all on core_clk in the east column
+Largest offset                      1.5 ns             +1.063 ns
+Gray pointer flops on offsets       none               24, +0.783 to +0.826 ns
+=================================== ================== ===========================================
+
+The record fails its check on the Gray pointer flops, so ``make handoff``
+stops before it.
+
+10.2 Hold buffers and power
+---------------------------
+
+The hold-buffer share and the power figures are listed below. Standard-cell
+power is measured on the routed netlists at the typical corner, with the
+activity of the sustained and the armed-idle testbench runs.
+
+=================================== ================== ================================ ==================================
+Figure                              Limit              Measured                         Source
+=================================== ================== ================================ ==================================
+Hold buffers, top                   under 10%          4.77%, 2,446 buffers,            checks, e597322
+                                                       39,606.5 of 829,843.1 um2
+Hold buffers, slice                 under 10%          1.51%, 280 buffers,              checks, 3412b06
+                                                       4,572.3 of 303,676.1 um2
+Armed-idle standard-cell power      15% of full load   8.86%, 14.173 of 159.895 mW      checks, e597322 and 3412b06
+Block power, sustained workload     none               169.7 mW, of which 135.4 mW      bimini_cir_signoff_5, 26d5873
+                                                       in macros
+Slice power, sustained workload     none               33.26 mW                         cir_slice_signoff_6, 3412b06
+=================================== ================== ================================ ==================================
+
+10.3 Timing
+-----------
+
+The worst slacks are listed below, all with 5% OCV. Sign-off reads its
+scaled extraction, and the flat check on e597322 read the nominal one. The
+fast figures rest on the SRAMs' -55 C view and are estimates.
+
+=============================== ====================== ===================================
+Check                           Slack                  Source
+=============================== ====================== ===================================
+Top setup, func, slow           -0.074 ns, 3 of 15,180 bimini_cir_signoff_5, 26d5873
+                                endpoints
+Top hold, func, slow / fast     +0.113 / +0.017 ns     bimini_cir_signoff_5, 26d5873
+Top setup, shift, slow          +0.763 ns              bimini_cir_signoff_5, 26d5873
+Top hold, shift, slow / fast    +0.045 / +0.017 ns     bimini_cir_signoff_5, 26d5873
+Slice setup, func, slow         +0.211 ns              cir_slice_signoff_6, 3412b06
+Slice hold, func, fast          +0.067 ns              cir_slice_signoff_6, 3412b06
+Flat setup, func, slow          +0.068 ns              checks, e597322 and 3412b06
+Flat hold, func and shift, fast -0.035 ns              checks, e597322 and 3412b06
+=============================== ====================== ===================================
+
+11 Known misses and open items
+==============================
+
+The block is not signed off. The misses in ``signoff/pending`` and the other
+open items are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - State
+     - Source
+   * - Top setup at slow
+     - -0.074 ns on 3 of 15,180 endpoints (TNS -0.154 ns), from
+       ``u_sample_fifo.u_fifo.g_head_register.fetch_bin[0]_reg`` through the
+       sample FIFO head's read multiplexer to ``fifo_marker_reg`` and
+       ``fifo_data``, in the west column, after two ECO rounds. Pending.
+     - bimini_cir_signoff_4, e597322, and bimini_cir_signoff_5, 26d5873
+   * - Flat hold at fast
+     - -0.035 ns at ``pair_a[36]_reg/D`` in func and shift, where the top
+       alone reads hold met. Pending.
+     - checks, e597322 and 3412b06
+   * - Offset record
+     - The east core_clk tap's delay overshot, so 2,971 east-column sinks
+       stand about +0.8 ns apart, with 24 Gray pointer flops of the command
+       and result FIFOs on offset branches. Pending. ``make handoff`` stops
+       before the record and the manifest.
+     - checks, e597322
+   * - Block views
+     - GDS, LEF, Liberty, netlist and SPEF of the block were built from the
+       layout of 17a40b5 and not from the repaired layout of e597322.
+     - last hand-off build, 17a40b5
+   * - Timing models
+     - Written from each corner's extraction only since commit f639878. The
+       slice models that ``bimini_cir_signoff_5`` read, and every hand-off
+       model built so far, came from the nominal extraction at every
+       corner.
+     - ``flow/views.tcl``
+   * - Hand-off SPEF
+     - Slow and fast files scale resistance by 1.12 and 0.88 as well as
+       capacitance, where sign-off and the models scale capacitance only.
+     - ``scripts/handoff_spef.tcl``
+   * - Clock tree and flat timing figures
+     - ``make checks`` on e597322 read the nominal extraction for flat
+       timing and the clock sink tables. Since f639878 both read sign-off's
+       own netlists and scaled parasitics, and their figures on the next
+       layout replace those above.
+     - checks, e597322
+   * - Fast-corner SRAM view
+     - The kit's fast SRAM view is at -55 C, not -40 C, so fast figures at
+       macro pins and the fast models are estimates.
+     - kit
+   * - Antenna at the slice inputs
+     - Not checked by sign-off at the top, for want of ``ANTENNAGATEAREA``
+       in the slice's LEF. The flow puts a diode beside every slice input.
+     - bimini_cir_signoff_5, 26d5873
+   * - Metal density
+     - Not checked by sign-off's DRC at either level.
+     - bimini_cir_signoff_5, cir_slice_signoff_6
+   * - Full rebuild
+     - ``make signoff`` was last run whole from a clean checkout of af321bb,
+       before the ECO stage. The layouts of e597322 and 3412b06 were built
+       stage by stage.
+     - make_signoff, af321bb
