@@ -275,72 +275,41 @@ proc column_arrivals {} {
       [expr {[dict get $total east] / [dict get $count east]}]]
 }
 
-# The east core_clk tap gets a delay line for the columns' difference in mean
-# arrival, measured on the layout as it stands: extracted wires, and
-# estimated ones for the nets that this round changed. A buf_16 next to the
-# loads drives the tap's net as the tap did. Cells are added at the tap's end
-# while the east column is early, and swapped for shorter ones while it is
-# late, one at a time, each measured. Removing a cell would stop the
-# incremental global route (GRT-0703).
-proc balance_columns {round} {
-  set block [ord::get_db_block]
-  set tap ""
-  foreach inst [$block getInsts] {
-    if {[string match core_clk_east_tap* [$inst getName]]} {
-      set tap $inst
-    }
-  }
-  if {$tap eq ""} {
-    error "no core_clk east tap"
-  }
-  lassign [$tap getLocation] x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_4 0.14}
+# A delay line is trimmed to the difference that it must make up, measured on
+# the layout as it stands: extracted wires, and estimated ones for the nets
+# that this round changed. While the lag is positive the longest cell that
+# fits is added, and while it is negative the line's cell whose swap for a
+# shorter one leaves the smallest lag is swapped, one cell at a time, each
+# measured. Removing a cell would stop the incremental global route
+# (GRT-0703). The delays are those of the slow corner.
+set ::line_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_4 0.14}
 
+proc trim_line {label measure add line} {
   for {set step 0} {$step < 16} {incr step} {
-    lassign [column_arrivals] west_arrival east_arrival
-    set lag [expr {$west_arrival - $east_arrival}]
-    puts [format "eco round %d: east core_clk column %.3f ns ahead of the west" $round $lag]
+    set lag [{*}$measure]
+    puts [format "%s: %.3f ns to make up" $label $lag]
     if {abs($lag) <= 0.05} break
-    set chain {}
-    foreach inst [$block getInsts] {
-      if {[string match core_clk_east_delay* [$inst getName]]} {
-        lappend chain $inst
-      }
-    }
-
     if {$lag > 0} {
-      set tap_net [[$tap findITerm X] getNet]
-      if {![llength $chain]} {
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [$tap_net getName] -location $location \
-            -buffer_name core_clk_east_delay -net_name core_clk_east_delay_net
-        puts "eco round $round: sg13g2_buf_16 in front of the east tap's loads"
-        continue
-      }
       set cell ""
-      foreach {master delay} $delays {
+      foreach {master delay} $::line_delays {
         if {$delay <= $lag + 0.05} {
           set cell $master
           break
         }
       }
       if {$cell eq ""} break
-      insert_buffer -buffer_cell $cell -net [$tap_net getName] -location $location \
-          -buffer_name core_clk_east_delay -net_name core_clk_east_delay_net
-      puts "eco round $round: $cell added behind the east tap"
+      {*}$add $cell
+      puts "$label: $cell added"
       continue
     }
-
-    # The swap that leaves the smallest difference, if it is smaller
     set best ""
     set best_lag [expr {abs($lag)}]
-    foreach inst $chain {
+    foreach inst [{*}$line] {
       set from [[$inst getMaster] getName]
-      if {![dict exists $delays $from] || $from eq "sg13g2_buf_4"} continue
-      foreach {master delay} $delays {
-        set saved [expr {[dict get $delays $from] - $delay}]
-        if {$saved <= 0} continue
-        if {abs($lag + $saved) < $best_lag} {
+      if {![dict exists $::line_delays $from]} continue
+      foreach {master delay} $::line_delays {
+        set saved [expr {[dict get $::line_delays $from] - $delay}]
+        if {$saved > 0 && abs($lag + $saved) < $best_lag} {
           set best [list $inst $master]
           set best_lag [expr {abs($lag + $saved)}]
         }
@@ -348,9 +317,84 @@ proc balance_columns {round} {
     }
     if {$best eq ""} break
     lassign $best inst master
-    puts "eco round $round: [$inst getName] from [[$inst getMaster] getName] to $master"
+    puts "$label: [$inst getName] from [[$inst getMaster] getName] to $master"
     replace_cell $inst $master
   }
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The east core_clk tap gets a delay line for the columns' difference in mean
+# arrival. A buf_16 next to the loads drives the tap's net as the tap did, and
+# the line grows at the tap's end.
+proc east_tap {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match core_clk_east_tap* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no core_clk east tap"
+}
+
+proc column_lag {} {
+  lassign [column_arrivals] west_arrival east_arrival
+  return [expr {$west_arrival - $east_arrival}]
+}
+
+proc add_east_delay {cell} {
+  set tap [east_tap]
+  insert_buffer -buffer_cell $cell -net [[[$tap findITerm X] getNet] getName] -location [location_of $tap] \
+      -buffer_name core_clk_east_delay -net_name core_clk_east_delay_net
+}
+
+proc east_line {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match core_clk_east_delay* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc balance_columns {round} {
+  if {![llength [east_line]] && [set lag [column_lag]] > 0.05} {
+    add_east_delay sg13g2_buf_16
+    puts [format "eco round %d: east core_clk column %.3f ns early, sg13g2_buf_16 at the loads" $round $lag]
+  }
+  trim_line "eco round $round: east core_clk column" column_lag add_east_delay east_line
+}
+
+# In shift mode every crossing between the clock trees is a scan_clk path,
+# and the smp_clk and host_clk trees are shorter than the core_clk one.
+# Their muxes' scan_clk inputs get delay lines for the difference in mean
+# arrival, in place of hold buffers on each crossing. With a fixed 0.61 ns a
+# cell the second round put host_clk 0.54 ns behind core_clk's east column at
+# slow, and shift hold failed by 0.098 ns at fast.
+proc shift_lag {clock} {
+  return [expr {[shift_arrival core_clk] - [shift_arrival $clock]}]
+}
+
+proc add_shift_delay {mux cell} {
+  set inst [[ord::get_db_block] findInst $mux]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] -location [location_of $inst] \
+      -buffer_name scan_clk_delay -net_name scan_clk_delay_net
+}
+
+# The delay cells in front of a mux's scan_clk input, walked back from it
+proc shift_line {mux} {
+  set cells {}
+  set iterm [[[ord::get_db_block] findInst $mux] findITerm A1]
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match scan_clk_delay* [[$driver getInst] getName]]} break
+    lappend cells [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $cells
 }
 
 # The scan ports' budgets count from the register clock pin whose scan_clk
@@ -504,24 +548,9 @@ while 1 {
     buffer_port test_mode sg13g2_buf_8
   }
 
-  # In shift mode every crossing between the clock trees is a scan_clk path,
-  # and the smp_clk and host_clk trees are shorter than the core_clk one.
-  # Their muxes' scan_clk inputs get delay cells (0.61 ns each at slow) for
-  # the difference, in place of hold buffers on each crossing. The first
-  # round sees the rebuilt scan_clk wires as estimates, so each round adds
-  # what the extracted layout still lacks.
-  set core_arrival [shift_arrival core_clk]
   foreach {clock mux} {smp_clk u_smp_mux.u_cell host_clk u_host_mux.u_cell} {
-    set lag [expr {$core_arrival - [shift_arrival $clock]}]
-    set cells [expr {int(round($lag / 0.61))}]
-    set location [[$block findInst $mux] getLocation]
-    set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $mux/A1] \
-          -location $location -buffer_name scan_clk_delay -net_name scan_clk_delay_net
-    }
-    puts [format "eco round %d: scan_clk to %s %.3f ns behind core_clk, %d delay cells" \
-        $round $clock $lag $cells]
+    trim_line "eco round $round: scan_clk to $clock" [list shift_lag $clock] [list add_shift_delay $mux] \
+        [list shift_line $mux]
   }
 
   repair_design -slew_margin 30 -cap_margin 30 -verbose
