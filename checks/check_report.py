@@ -18,6 +18,25 @@ def need_file(path, what):
     return path
 
 
+# Sign-off's own layout netlist and extraction of each corner, so that a check
+# rests on the parasitics that sign-off timed each level with.
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def signoff_inputs(level, netlist, corner):
+    """Sign-off's netlist and parasitics of one level, which must match the flow's netlist."""
+    signoff = f"build/signoff/{level}"
+    signoff_netlist = f"{signoff}/layout/final.v"
+    signoff_spef = f"{signoff}/parasitics/{SIGNOFF_CORNERS[corner]}.spef"
+    need_file(netlist, f"routed {level} netlist")
+    need_file(signoff_netlist, f"{level} netlist of sign-off")
+    need_file(signoff_spef, f"{level} parasitics of sign-off at {corner}")
+    with open(netlist, "rb") as flow_file, open(signoff_netlist, "rb") as signoff_file:
+        if flow_file.read() != signoff_file.read():
+            cannot_run(f"{signoff_netlist} is not {netlist}: sign-off of {level} was run on another layout")
+    return signoff_netlist, signoff_spef
+
+
 def run_logged(command, log, seconds, what, environment=None):
     """Run a tool with its output in log; its text, or CANNOT RUN on a time-out or an error status."""
     try:

@@ -28,8 +28,8 @@ TCL_CHECK := openroad -no_splash -no_init -exit -threads $(CHECK_THREADS)
 
 export CHECK_THREADS
 
-CHECK_NAMES := scan reset flat-timing utilization channels clock-tree offsets hold-share \
-               idle-power ir-drop topmetal2 clock-slew
+CHECK_NAMES := scan reset flat-timing model-boundary utilization channels clock-tree offsets \
+               hold-share idle-power ir-drop topmetal2 clock-slew
 
 # The scan flush reads the final netlists, or writes them from an earlier
 # stage's databases.
@@ -131,6 +131,12 @@ check-clock-slew:
 
 check-flat-timing:
 	$(call check_run,python3 checks/flat_timing.py $(SLICE_NETLIST) $(TOP_NETLIST) $(CHECKS_OUT),flat-timing)
+
+# The top with the slice's timing model against the flat netlists, pin by pin
+# at the slice boundary, on sign-off's netlists and parasitics.
+check-model-boundary:
+	$(call check_run,python3 checks/model_boundary.py $(SLICE_NETLIST) $(TOP_NETLIST) $(VIEWS) \
+	  $(CHECKS_OUT),model-boundary)
 
 # -----------------------------------------------------------------------------
 # All checks

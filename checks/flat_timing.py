@@ -7,32 +7,13 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_report import Verdict, cannot_run, figure, need_file, run_logged
+from check_report import Verdict, cannot_run, figure, run_logged, signoff_inputs
 
 MODES = {"func": "constraints/bimini_cir.sdc", "shift": "constraints/bimini_cir_shift.sdc"}
 CORNERS = ("slow", "fast")
 SESSION_SECONDS = 3600
 
 slice_netlist, top_netlist, output = sys.argv[1:4]
-
-
-# Sign-off's own layout netlist and extraction of each corner, so that the flat
-# figures rest on the parasitics that sign-off timed each level with.
-SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-
-
-def level_inputs(level, netlist, corner):
-    """Sign-off's netlist and parasitics of one level, which must match the flow's netlist."""
-    signoff = f"build/signoff/{level}"
-    signoff_netlist = f"{signoff}/layout/final.v"
-    signoff_spef = f"{signoff}/parasitics/{SIGNOFF_CORNERS[corner]}.spef"
-    need_file(netlist, f"routed {level} netlist")
-    need_file(signoff_netlist, f"{level} netlist of sign-off")
-    need_file(signoff_spef, f"{level} parasitics of sign-off at {corner}")
-    with open(netlist, "rb") as flow_file, open(signoff_netlist, "rb") as signoff_file:
-        if flow_file.read() != signoff_file.read():
-            cannot_run(f"{signoff_netlist} is not {netlist}: sign-off of {level} was run on another layout")
-    return signoff_netlist, signoff_spef
 
 
 verdict = Verdict("flat_timing")
@@ -45,8 +26,8 @@ slacks = {}
 
 for mode, sdc in MODES.items():
     for corner in CORNERS:
-        slice_files = level_inputs("cir_slice", slice_netlist, corner)
-        top_files = level_inputs("bimini_cir", top_netlist, corner)
+        slice_files = signoff_inputs("cir_slice", slice_netlist, corner)
+        top_files = signoff_inputs("bimini_cir", top_netlist, corner)
         print(f"{mode} {corner}: top {top_files[0]}, {top_files[1]}; slice {slice_files[0]}, {slice_files[1]}")
         environment = dict(os.environ,
                            CHECK_MODE=mode, CHECK_CORNER=corner, CHECK_SDC=sdc,
