@@ -36,7 +36,7 @@ CHECK_NAMES := scan reset flat-timing model-boundary utilization channels clock-
 SLICE_SCAN ?= $(if $(FINAL),$(SLICE_NETLIST),$(SLICE_DB))
 TOP_SCAN   ?= $(if $(FINAL),$(TOP_NETLIST),$(TOP_DB))
 
-.PHONY: checks $(addprefix check-,$(CHECK_NAMES))
+.PHONY: checks offset-table $(addprefix check-,$(CHECK_NAMES))
 
 # A check's output goes to its log and to the terminal, and its exit status is kept.
 define check_run
@@ -124,6 +124,28 @@ check-clock-tree:
 check-offsets:
 	$(call check_run,{ $(CLOCK_SINKS); } > $(CHECKS_OUT)/offsets-measure.log 2>&1; \
 	  python3 checks/offset_record.py $(CHECKS_OUT)/offsets.txt,offsets)
+
+# The record of check-offsets by branch, for the hand-off: each level's sinks
+# again at fast, then the paths of each group flat at both corners. It reads
+# the last check-offsets' record and slow tables, so run that check first.
+SIGNOFF_FAST := parasitics/fast_1p32V_m40C.spef
+OFFSET_TABLE := $(CHECKS_OUT)/offset_record.txt
+
+OFFSET_TABLE_RUN = rm -f $(OFFSET_TABLE) $(CHECKS_OUT)/clock_sinks_*_fast.txt \
+  && $(call SAME_LAYOUT,cir_slice) && $(call SAME_LAYOUT,bimini_cir) \
+  && CHECK_LEVEL=cir_slice CHECK_DB=$(SLICE_DB) CHECK_SPEF=build/signoff/cir_slice/$(SIGNOFF_FAST) CHECK_CORNER=fast \
+     CHECK_SDC=constraints/cir_slice.sdc CHECK_TABLE=$(CHECKS_OUT)/clock_sinks_cir_slice_fast.txt \
+     $(TCL_CHECK) checks/clock_sinks.tcl \
+  && CHECK_LEVEL=bimini_cir CHECK_DB=$(TOP_DB) CHECK_SPEF=build/signoff/bimini_cir/$(SIGNOFF_FAST) CHECK_CORNER=fast \
+     CHECK_SDC=constraints/bimini_cir.sdc CHECK_VIEWS=$(VIEWS) CHECK_TABLE=$(CHECKS_OUT)/clock_sinks_bimini_cir_fast.txt \
+     $(TCL_CHECK) checks/clock_sinks.tcl \
+  && python3 checks/offset_table.py $(CHECKS_OUT)/offsets.txt \
+     $(CHECKS_OUT)/clock_sinks_bimini_cir.txt $(CHECKS_OUT)/clock_sinks_cir_slice.txt \
+     $(CHECKS_OUT)/clock_sinks_bimini_cir_fast.txt $(CHECKS_OUT)/clock_sinks_cir_slice_fast.txt \
+     $(SLICE_NETLIST) $(TOP_NETLIST) $(OFFSET_TABLE)
+
+offset-table:
+	$(call check_run,$(OFFSET_TABLE_RUN),offset-table)
 
 check-clock-slew:
 	$(call check_run,python3 checks/clock_slew.py $(SLICE_DB) $(SLICE_SPEF) $(TOP_DB) $(TOP_SPEF) \
