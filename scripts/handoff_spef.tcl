@@ -20,10 +20,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # One file a corner
 # -----------------------------------------------------------------------------
 
-# The platform's rules are nominal only. The slow and fast files scale every
-# resistance and capacitance by 1.12 and 0.88, the spread of the kit's other
-# rule sets that sign-off also applies. adjust_rc scales from the extracted
-# values each time, not from the previous call.
+# The platform's rules are nominal only. The slow and fast files scale the
+# capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's own
+# extraction does, so that the chip times the block on the parasitics that it
+# was signed off with. adjust_rc scales from the extracted values each time,
+# not from the previous call.
 set factors {typ 1.00 slow 1.12 fast 0.88}
 
 # write_spef only reports an empty extraction, as on an unrouted database, so
@@ -32,7 +33,7 @@ file mkdir $folder
 foreach {corner factor} $factors {
   set spef $folder/${design}_$corner.spef
   file delete -force $spef
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $spef
   if {![file exists $spef]} {
     error "no parasitics written to $spef"
