@@ -51,6 +51,11 @@ bimini_cir_signoff_3     87976b1  bimini_cir     signoff   -0.429    -0.75     -
 bimini_cir_eco_3         e597322  bimini_cir     final     +0.198    0.000     +0.111     0      0 markers   n/a
 bimini_cir_signoff_4     e597322  bimini_cir     signoff   -0.074    -0.154    +0.017     0      0           829,840
 bimini_cir_signoff_5     26d5873  bimini_cir     signoff   -0.074    -0.154    +0.017     0      0           829,840
+clean_signoff_1          5a636ff  both           signoff   -0.074    -0.154    +0.017     0      0           829,840
+cir_slice_signoff_7      f639878  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,676
+bimini_cir_signoff_6     f639878  bimini_cir     signoff   +0.061    0.000     -0.098     0      0           828,500
+bimini_cir_signoff_7     e74f64a  bimini_cir     signoff   +0.040    0.000     +0.049     0      0           828,301
+bimini_cir_signoff_8     e74f64a  bimini_cir     signoff   +0.040    0.000     +0.049     0      0           828,301
 crossing_hold_assertions 50ae291  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 lanes24_sts              08c22ba  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -1,0 +1,133 @@
+..
+   ===========================================================================
+   bimini_cir_closure.rst : top closure by shared and measured clock delay
+   ===========================================================================
+
+Top closure by shared and measured clock delay
+==============================================
+
+1 Runs
+------
+
+The layout of e597322 (``bimini_cir_signoff_4`` and ``_5``) missed core_clk
+setup by 0.074 ns, and the project's checks failed flat timing and the offset
+record. The runs below took the top again from the clock tree stage, with the
+RTL of 17a40b5 and the slice of 3412b06 unchanged. Every run is at eight
+threads.
+
+=========================== ======== ======================================================
+Run                         Commit   Content
+=========================== ======== ======================================================
+clean_signoff_1             5a636ff  ``make signoff`` from a clean checkout of the flow of
+                                     e597322: both levels rebuilt and signed off
+bimini_cir_closure_1        f639878  Tree stage with shared delay, ECO with the measured
+                                     east line, sign-off ``bimini_cir_signoff_6`` (not
+                                     recorded), ``make checks`` up to hold share
+bimini_cir_closure_2        e74f64a  ECO again with measured scan_clk lines, sign-off
+                                     ``bimini_cir_signoff_7`` (recorded), ``make checks``
+=========================== ======== ======================================================
+
+The clean checkout gave the recorded figures of ``bimini_cir_signoff_5`` again
+to the last digit (setup -0.073859 ns, hold +0.016503 ns, 829,840 um2 of
+cells), SIGNOFF PASS for the slice and SIGNOFF OPEN for the top, so the flow
+of that commit rebuilds its layout from committed files alone.
+
+The ECO of ``bimini_cir_closure_2`` ran as the make stage's command, with the
+stage's environment and thread count, in a folder of its own while the
+sign-off of ``bimini_cir_closure_1`` still read the build. Its database and
+reports were then put in place and the stage's stamp written, so that make
+took it as built. The stage gives the same database when run again at the
+same thread count. A clean checkout of e74f64a has not yet been taken
+through ``make signoff``.
+
+2 Sample FIFO read path
+-----------------------
+
+The three failing endpoints were the sample FIFO head register, launched from
+``fetch_bin[0]_reg`` on the west column's root tree and captured on the head
+register's gated tree. The tree stage had balanced every branch below the west
+tap with a delay chain of its own, because the slices set the latest arrival.
+The launch branch had three ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_buf_4``
+(2.2 ns at slow), the capture branch two delay cells and four buffers
+(1.9 ns). The common path ended at ``clock_split18719``, so the 5% derates
+applied to about 4 ns of unshared clock path. The capture clock arrived
+0.32 ns before the launch clock on that path, with 0.116 ns of reconvergence
+credit (``bimini_cir_signoff_4``, slow setup report).
+
+The tree stage now puts the delay that every branch below a buffer needs in
+front of that buffer, once, and the fanout split keeps the gates in front of
+blocks apart from the other branches of a net. The west column's five
+branches (1,180 sinks) share two delay cells and two buffers, 1.48 ns in the
+tree stage's estimate, ahead of ``clock_split18721``. On the same path the
+reconvergence credit rose to 0.296 ns::
+
+    1.9883 ^ shared_delay18742/X (sg13g2_dlygate4sd3_1)
+    2.6161 ^ shared_delay18743/X (sg13g2_dlygate4sd3_1)
+    ...
+    0.2961   10.8974   clock reconvergence pessimism
+    0.0613   slack (MET)
+
+The read multiplexer and its select buffers were not changed.
+
+3 Column balance
+----------------
+
+The east core_clk column was early by 0.85 ns on the extracted layout of
+e597322, after the tree stage had put it level with the west. Its trunk to
+the east tap, ``net18694``, is 2,560 um long, 2,246 um of it on Metal3. The
+tree stage's estimate gave it 0.48 pF, and the extraction 0.28 pF at slow.
+Arrival means per column were taken on four databases of that layout at slow,
+with the estimate of each stage or the extraction:
+
+=========================== ============ ============ ===========
+Database and parasitics     West (ns)    East (ns)    East early
+=========================== ============ ============ ===========
+4_cts, placement estimate   3.838        3.834        +0.004
+5_1_grt, global route       3.877        3.783        +0.094
+5_2_route, extracted        3.988        3.139        +0.849
+5_3_eco, extracted          3.978        5.037        -1.059
+=========================== ============ ============ ===========
+
+Global route's estimate did not see the difference either, so the columns are
+balanced where the wires are extracted, in the ECO. The old ECO had put a
+``sg13g2_dlygate4sd3_1`` at the loads of the east tap's 0.25 pF net, where it
+took 1.15 ns, and sized the line from fixed delays. The line now ends in a
+``sg13g2_buf_16`` at the loads, and each round measures the columns' mean
+arrival and adds cells at the tap's end, or swaps one for a shorter one, until
+the difference is within 0.05 ns. Round 1 added a buffer and one delay cell
+(0.821 ns early, then 0.044 ns). Round 2 read the extracted result of round 1
+at 0.049 ns late and left it.
+
+4 Scan clock delay lines
+------------------------
+
+In shift mode the smp_clk and host_clk trees take scan_clk through their
+muxes and are shorter than core_clk's. The ECO put 0.61 ns delay cells at the
+muxes' scan_clk inputs for the measured difference. In
+``bimini_cir_closure_1`` the second round measured host_clk 0.997 ns early and
+added two, which left host_clk 0.54 ns behind the east column at slow and
+0.45 ns at fast. Shift hold then failed by 0.098 ns at fast on six paths from
+the result FIFO entries to ``res_tdata``. The scan_clk lines are now trimmed
+by measurement as the east line is. Round 2 of ``bimini_cir_closure_2``
+measured 1.056 ns and ended at 0.047 ns, with three cells. The round-1 lines
+are sized on estimated scan_clk wires, which ``buffer_port`` has just rebuilt,
+and come out about 1 ns short once extracted. The second round makes that up.
+
+5 Models and flat timing
+------------------------
+
+The flat check read sign-off's parasitics under file names that sign-off does
+not write (``slow.spef`` for ``slow_1p08V_125C.spef``), and fell back to the
+flow's nominal extraction at both corners. Its hold miss of -0.035 ns at
+``pair_a[36]_reg`` was partly that. The slice's timing models were written
+from the same nominal file at every corner, so the slow model was faster and
+the fast model slower than the layout that sign-off times. On the layout of
+e597322 the slice's recovery arc at ``rst_n`` read 2.005 ns in the model,
+where the flat path needs 2.58 ns, and ``u_slice3`` went from +0.211 ns
+hierarchically to -0.281 ns flat.
+
+The flat check and the clock sink tables now read sign-off's own netlists and
+parasitics and refuse another layout's. The views are written from each
+corner's extraction with sign-off's scaling (capacitance 1.12 at slow,
+0.88 at fast, resistance unscaled). The ECO's extraction scaled resistance
+too, and now does as sign-off does.
