@@ -131,7 +131,7 @@ The findings on the plan are listed below.
      - Sign-off checks sdc, constrained and exceptions. Offset record check
        (checks/offset_record.py, ``make check-offsets``), which fails a Gray
        pointer flop on an offset branch.
-     - sign-off sdc, exceptions and constrained passed on the routed top (bimini_cir_signoff_1, 17a40b5); offset record open: after the ECO, 24 Gray pointer flops of the command and result FIFOs sit in the east column about 0.8 ns late (make checks on e597322, bimini_cir_eco section 5)
+     - passed: sign-off sdc, exceptions and constrained (bimini_cir_signoff_8, layout of e74f64a); offset record passed with no offset scheduled, so no Gray pointer flop is on an offset branch (make checks on the layout of e74f64a, bimini_cir_measured)
    * - DR-11
      - The command FIFO carried words without tlast, so a packet shorter than
        its header made the parser take the next header as payload and lose
@@ -188,7 +188,7 @@ The findings on the plan are listed below.
      - Offset record check (checks/offset_record.py, ``make
        check-offsets``), which fails an offset beyond 1.5 ns. Sign-off
        gating slack at the slow corner.
-     - at 17a40b5, 296 of 1,401 offset sinks were beyond 1.5 ns (bimini_cir_full_pass); on the routed ECO layout (e597322) the largest offset is 1.063 ns and the offset record fails only on the 24 Gray pointer flops of DR-10 (make checks, bimini_cir_eco section 5), and sign-off slack misses only three setup endpoints of the sample FIFO read path (bimini_cir_signoff_5)
+     - passed: no offset scheduled and every sink in its clock's main group (make checks on the layout of e74f64a, bimini_cir_measured); sign-off slack, gating included, passed (bimini_cir_signoff_8)
    * - DR-17
      - Macro input hold is about 1.0 ns at the slow corner, so a repair sized
        at the fast corner alone leaves about -0.1 ns on each DIN pin at slow.
@@ -196,7 +196,7 @@ The findings on the plan are listed below.
      - Hold is repaired at the slow and fast corners together.
      - Sign-off hold at both corners. Hold-buffer share check
        (checks/hold_share.py, ``make check-hold-share``).
-     - slice: hold +0.067 ns at fast (cir_slice_signoff_5, 17a40b5); top: functional hold met at slow and fast, hold buffers 3.86% of cell area (bimini_cir_signoff_1 and checks, 17a40b5); after the ECO, shift hold met too (bimini_cir_signoff_4) and hold buffers 4.77% (make checks on e597322, bimini_cir_eco section 5)
+     - passed: slice hold +0.067 ns at fast (cir_slice_signoff_7); top hold +0.049 ns at fast in both modes (bimini_cir_signoff_8, layout of e74f64a); hold buffers 4.59% of the top's cell area, 1.51% of the slice's and 2.75% of the block's (make checks on the layout of e74f64a, bimini_cir_measured)
    * - DR-18
      - With L = 16 the terms of one lag lie at a stride of 4 words over all
        N_SYM words, so a pass of K + 7 reads (38 for K = 31) gives each lane
@@ -324,7 +324,7 @@ gated register in all twelve bench runs), and the rows are below.
      - All twelve bench runs on the RTL and both netlists (sign-off bench and
        gatesim checks). Idle power check on the final netlists
        (checks/idle_power.py, ``make check-idle-power``).
-     - passed: bench and gatesim (bimini_cir_signoff_5); armed idle 8.70% of full load on the final netlists with extracted parasitics (checks, 17a40b5), passed again on the ECO layout (bimini_cir_eco section 5)
+     - passed: bench and gatesim (bimini_cir_signoff_8); armed idle 8.75% of full load on the final netlists with extracted parasitics (make checks on the layout of e74f64a, bimini_cir_measured)
    * - DR-26
      - With one core_clk tree for both columns, its root lies over the slices
        and every sink's clock crosses the slice column once or twice (0.62 to
@@ -334,4 +334,4 @@ gated register in all twelve bench runs), and the rows are below.
        each, and a gate with registers in both columns has a copy in each.
      - Clock tree check (checks/clock_tree.py, ``make check-clock-tree``) on
        the routed top. Offset record check (checks/offset_record.py).
-     - routed top: core_clk insertion 4.952 ns to any slice sink, skew 0.493 ns in the main group, but the east column stands about 0.8 ns late as offsets with 24 Gray pointer flops, open (checks, e597322)
+     - passed: core_clk insertion 4.350 ns to any slice sink and skew 0.685 ns with every sink in the main group, after the ECO trimmed the east tap's delay line to the measured column difference (make checks on the layout of e74f64a, bimini_cir_closure)

@@ -36,8 +36,8 @@ The ECO of ``bimini_cir_closure_2`` ran as the make stage's command, with the
 stage's environment and thread count, in a folder of its own while the
 sign-off of ``bimini_cir_closure_1`` still read the build. Its database and
 reports were then put in place and the stage's stamp written, so that make
-took it as built. The stage gives the same database when run again at the
-same thread count. A clean checkout of e74f64a has not yet been taken
+took it as built. The stage repeats at a fixed thread count: run again at ea4d9e6, it gave a
+byte-identical database. A clean checkout of e74f64a has not yet been taken
 through ``make signoff``.
 
 2 Sample FIFO read path
@@ -131,3 +131,61 @@ parasitics and refuse another layout's. The views are written from each
 corner's extraction with sign-off's scaling (capacitance 1.12 at slow,
 0.88 at fast, resistance unscaled). The ECO's extraction scaled resistance
 too, and now does as sign-off does.
+
+The flat check on the layout of e74f64a then read one miss: setup -0.063 ns
+at slow on the reset release from ``u_core_west_reset.stage[1]_reg`` to a
+register of ``u_slice0`` (recovery). Timed with the slice's model, the same
+path reads +0.235 ns at ``u_slice0/rst_n``. A slow model written without the
+slice's 5% derates is byte-identical to the one written with them, so
+write_timing_model leaves the derates out, and the model's recovery arc is
+0.30 ns short of the flat path. A check derate on the slice instances in the
+ECO's repair session was tried in a probe on ``5_2_route.odb``: its round-0
+slack was identical to the run without it (-0.601 ns, -20.198 ns TNS), so
+the derate did not reach the model's checks, and the probe was stopped.
+
+The model boundary check (``make check-model-boundary``) compares the top
+timed with the slice's model against the flat layout at every slice pin. On
+the layout of e74f64a it fails: setup at slow reads more slack in the model
+than flat on 1,152 of 1,156 pins in func mode (up to +0.52 ns in shift
+mode), hold at fast on 198 of 1,148 pins (up to +0.05 ns). The scan inputs
+read up to +1.93 ns in func mode, where the top bounds them by a maximum
+delay that ignores clock latency, which a model cannot represent.
+
+6 Results
+---------
+
+The table below compares the layout of e597322 with that of e74f64a.
+
+=================================== ============================ ============================
+Figure                              e597322                      e74f64a
+=================================== ============================ ============================
+Sign-off verdict, top               SIGNOFF OPEN, 29 passed      SIGNOFF PASS, 30 passed
+                                    (bimini_cir_signoff_5)       (bimini_cir_signoff_8)
+Setup, slow, func                   -0.074 ns, 3 endpoints       +0.040 ns
+Hold, fast, func                    +0.017 ns                    +0.049 ns
+Hold, fast, shift                   +0.017 ns                    +0.049 ns
+Standard-cell area                  829,840 um2                  828,301 um2
+East column against the west        0.85 ns early routed, then   within 0.05 ns (ECO rounds 1
+                                    1.06 ns late after the ECO   and 2)
+core_clk insertion, main group      4.952 ns, 2,971 offsets      4.350 ns, skew 0.685 ns,
+                                    (checks, nominal RC)         no offset (checks)
+smp_clk, host_clk insertion         2.047, 1.688 ns              2.095, 1.704 ns
+Offset record                       fail, 24 Gray pointer flops  pass, no offset
+Flat timing                         hold -0.035 ns at fast       setup -0.063 ns at slow,
+                                    (nominal RC)                 hold +0.049 ns at fast
+Hold-buffer share, top              4.77%                        4.59% (block 2.75%)
+Armed-idle power                    8.86%                        8.75% (13.971 of 159.691 mW)
+IR drop, top VDD                    0.74%                        0.87%
+=================================== ============================ ============================
+
+7 Not done
+----------
+
+The flat reset path into ``u_slice0`` and the model boundary check stay open
+(``signoff/pending``). The slice's models need the derates folded into their
+checks, and the top's drivers into the slices need a slew bound that the
+models assume. The hand-off views were not rebuilt from this layout, and no
+clean checkout of e74f64a has been taken through ``make signoff``. The
+tree stage's fanout split counts the SRAM macros as blocks too, so the sign
+store's gate went with the slices' gates (``u_sign_gate`` kept a chain of its
+own). Its comment names only the slices.
