@@ -14,23 +14,25 @@ SRAM macros, and three SRAM macros of its own, 15 in all. The ports, packets,
 records and reset behaviour are specified in the bimini-cir interface and
 register datasheet, and the design in the bimini-cir specification.
 
-The block is not signed off. The slice gives SIGNOFF PASS, and the top gives
-SIGNOFF OPEN with one miss of 0.074 ns of core_clk setup. Section 11 lists
-every miss and open item.
+The block is not yet signed off. Both levels give SIGNOFF PASS, the top in
+``bimini_cir_signoff_8`` on the layout of e74f64a and the slice in
+``cir_slice_signoff_7``, but the project's checks fail flat timing and the
+model boundary check on that layout, and ``make signoff`` has not yet rebuilt
+it from a clean checkout. Section 11 lists every miss and open item.
 
-Every measured figure below names the run and commit it comes from. The runs
-are listed in the table below, and a run on a new layout replaces them.
+Every measured figure below names the run it comes from. The runs are listed
+in the table below, and a run on a new layout replaces them.
 
 ======================== =============================== ==============================================
 Run                      Commit                          Content
 ======================== =============================== ==============================================
-bimini_cir_signoff_5     26d5873, layout of e597322      Sign-off of the top, SIGNOFF OPEN, 29 passed,
-                                                         open: slack
-bimini_cir_signoff_4     e597322                         Sign-off of the same layout, figures recorded
-                                                         in ``runs/signoff.csv``
-cir_slice_signoff_6      3412b06                         Sign-off of the slice, SIGNOFF PASS, 29 passed
-checks                   e597322 (top), 3412b06 (slice)  ``make checks`` on the final databases
-final DEF                e597322 (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
+bimini_cir_signoff_8     e74f64a                         Sign-off of the top, SIGNOFF PASS, 30 passed,
+                                                         figures recorded in ``runs/signoff.csv``
+cir_slice_signoff_7      f639878, layout of 3412b06      Sign-off of the slice, SIGNOFF PASS, 30 passed,
+                                                         on the same GDS as ``cir_slice_signoff_6``
+checks                   e74f64a (top), 3412b06 (slice)  ``make checks`` on the final layouts
+final DEF                e74f64a (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
+clean_signoff_1          5a636ff, layout of e597322      ``make signoff`` from a clean checkout
 ======================== =============================== ==============================================
 
 2 Hand-off views
@@ -38,16 +40,18 @@ final DEF                e597322 (top), 3412b06 (slice)  Pin and strap geometry 
 
 ``make handoff`` collects the views below from the final databases of both
 levels into ``build/handoff/``, with ``manifest.txt``, which gives the size
-and SHA-256 of every file. It builds no layout, so both levels must first be
-taken through their final stage, which ``make signoff`` does. The block's GDS
-contains the four slices and the SRAMs, so the slice's own views serve
-reference and flat analysis only.
+and SHA-256 of every file and the commit that the files were checked against,
+with whether its tree was clean. It builds no layout, so both levels must
+first be taken through their final stage, which ``make signoff`` does. The
+block's GDS contains the four slices and the SRAMs, so the slice's own views
+serve reference and flat analysis only.
 
 The files and the state of the last hand-off build are listed below. That
 build ran on the final databases of commit 17a40b5. The slice's layout of
-17a40b5 is the one signed off in ``cir_slice_signoff_6``. The block's layout
-of 17a40b5 was replaced by the repaired layout of e597322, from which no view
-has been built.
+17a40b5 is the one signed off in ``cir_slice_signoff_6`` and
+``cir_slice_signoff_7``. The block's layout of 17a40b5 has since been
+replaced by the layout of e74f64a, and ``make handoff`` has not yet been run
+on it.
 
 ============================================ ============================================ ===========================
 File under ``build/handoff/``                Content                                      Last build
@@ -66,17 +70,18 @@ File under ``build/handoff/``                Content                            
                                                                                           per-corner extraction
 ``netlist/cir_slice.v``                      Routed slice netlist without fill cells      17a40b5, signed-off
                                                                                           layout
-``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             17a40b5, signed-off
-                                                                                          layout
+``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             17a40b5, resistance
+                                                                                          scaled too (section 9)
 ``sdc/cir_slice.sdc``                        Slice functional constraints                 current
 ``sdc/cir_slice_shift.sdc``                  Slice scan shift constraints                 current
-``offsets.txt``                              Offset record, slices included (10.1)        not built, check fails
-``manifest.txt``                             Size and SHA-256 of each file                not built
+``offsets.txt``                              Offset record, slices included (10.1)        not built
+``offset_record.txt``                        Offset record by branch, slow and fast       not built
+``manifest.txt``                             Size and SHA-256 of each file, commit        not built
 ============================================ ============================================ ===========================
 
 The block's SPEF holds only its own nets, and each slice instance takes the
 slice's SPEF. Chip-level timing that reads the netlists and SPEF needs the
-offset record as well.
+offset record as well. On the layout of e74f64a the record holds no offset.
 
 3 Pins
 ======
@@ -89,7 +94,7 @@ none. West and east pins are Metal3 rectangles of 0.72 um into the die by
 0.20 um at a pitch of 2.52 um. South pins are Metal2 rectangles of 0.20 um by
 0.72 um into the die at a pitch of 4.80 um. The pins are listed below in order
 from south to north, or from west to east on the south edge, with the
-positions of their centres (final DEF, e597322).
+positions of their centres (final DEF, e74f64a).
 
 ======= ======= ============================================== ==================
 Edge    Layer   Ports                                          Centre (um)
@@ -144,7 +149,7 @@ The slice's supply pins are 29 VDD and 29 VSS TopMetal1 stripes of 2.20 um,
 running north to south over its whole height at a pitch of 75.60 um. The
 slices are placed R0 with their west edges at x 430.56 um and their south
 edges at y 1,806.84, 1,247.40, 687.96 and 128.52 um for ``u_slice0`` to
-``u_slice3`` (checks, e597322).
+``u_slice3`` (final DEF, e74f64a).
 
 4 Power
 =======
@@ -156,7 +161,7 @@ The block's supply pins are its TopMetal2 straps, which run east to west over
 the whole core, slices included. TopMetal2 is the kit's top metal, so the chip
 grid reaches the straps at their ends on the west and east edges, where its
 own TopMetal2 lines continue them. The straps are listed below (final DEF,
-e597322).
+e74f64a).
 
 =================================== ===============================================
 Item                                Value
@@ -178,9 +183,10 @@ top's Metal1 rails, and TopMetal1 stripes at 20.00 um join the macros' Metal4
 pins (VDD!, VDDARRAY! and VSS!). VDDARRAY! is tied to VDD. The straps join the
 slices' TopMetal1 stripes through vias alone.
 
-No TopMetal2 line of the block is wider than 5 um (checks, e597322). Where a chip TopMetal2 line wider than 5 um runs beside a
-block strap for more than 50 um, the two must be kept 5 um apart (the kit's
-rule TM2.bR).
+No TopMetal2 line of the block is wider than 5 um (final DEF and checks,
+e74f64a). Where a chip TopMetal2 line wider than 5 um runs beside a block
+strap for more than 50 um, the two must be kept 5 um apart (the kit's rule
+TM2.bR).
 
 4.2 Static IR drop
 ------------------
@@ -192,22 +198,22 @@ chip's grid up to the strap ends. The project's IR check feeds the top at the
 strap ends within 50 um of the die edge, at the typical corner (1.2 V) with
 the workload's activity, and loads each slice with the power of its own
 session. The table below gives the block's own drop and the share left to the
-chip, 3% less the sum of both levels (checks, e597322 and 3412b06).
+chip, 3% less the sum of both levels (checks, e74f64a and 3412b06).
 
 ====== ======================= ======================= ======================= =======================
 Rail   Top, strap ends to      Slice, worst of four,   Block, top and slice    Left to the chip
        cells and slice pins    from its pins           added
 ====== ======================= ======================= ======================= =======================
-VDD    8.91 mV, 0.742%         11.40 mV, 0.950%        20.31 mV, 1.692%        1.308%, 15.69 mV
-VSS    8.13 mV, 0.678%         2.54 mV, 0.212%         10.67 mV, 0.890%        2.110%, 25.33 mV
+VDD    10.40 mV, 0.867%        11.40 mV, 0.950%        21.80 mV, 1.817%        1.183%, 14.20 mV
+VSS    8.07 mV, 0.673%         2.54 mV, 0.212%         10.61 mV, 0.885%        2.115%, 25.39 mV
 ====== ======================= ======================= ======================= =======================
 
 The sum takes each level's worst point, which need not lie over the other's,
-so the block's drop is at most this figure. The top's grid carried 183.0 mW in
-that session, of which 36.69 mW is the top's own and 36.5 to 36.6 mW each
-slice's (checks, e597322). Sign-off's own IR check feeds the whole length
-of every strap and reads lower, 0.162% on VDD and 0.168% on VSS for the top
-(bimini_cir_signoff_5, 26d5873).
+so the block's drop is at most this figure. The top's grid carried about
+183 mW in that session, of which 36.45 mW is the top's own and 36.51 to
+36.63 mW each slice's (checks, e74f64a). Sign-off's own IR check feeds the
+whole length of every strap and reads lower, 0.169% (2.03 mV) on the worse
+rail of the top (bimini_cir_signoff_8).
 
 5 Clocks
 ========
@@ -233,62 +239,57 @@ scan_clk    25 MHz       test pin            west, y 1,239.00   All flops and ma
 5.2 Insertion delay, skew and offsets
 -------------------------------------
 
-The clock tree check measures every sink of both levels at the slow corner,
-slice registers included. Skew is the spread of a clock's main group, the
-0.8 ns window that holds most of its sinks, and every sink outside it is a
-scheduled offset from the group's mean. The figures are listed below (checks,
-e597322 and 3412b06).
+The clock tree check measures every sink of both levels on sign-off's
+netlists and parasitics, slice registers included. Skew is the spread of a
+clock's main group, the 0.8 ns window of late arrival at the slow corner that
+holds most of its sinks, and every sink outside it is a scheduled offset from
+the group's mean. Insertion is the latest arrival at slow, which must stay
+within 5.1 ns for core_clk and 2.7 ns for smp_clk and host_clk. The main
+groups at slow and fast are listed below (checks and offset table, e74f64a and
+3412b06).
 
-=========== ============= ============= ============ ============ =====================================
-Clock       Insertion     Limit         Main group   Skew         Offsets
-                                        mean         (limit 0.8)
-=========== ============= ============= ============ ============ =====================================
-core_clk    4.952 ns to   5.1 ns        3.888 ns     0.493 ns     2,971 east-column sinks, largest
-            a slice sink                                          +1.063 ns (limit 1.5)
-smp_clk     2.047 ns      2.7 ns        1.931 ns     0.189 ns     none
-host_clk    1.688 ns      2.7 ns        1.590 ns     0.230 ns     none
-=========== ============= ============= ============ ============ =====================================
+=========== ====== ======== ========== ========== ========== ============
+Clock       Corner Sinks    Earliest   Latest     Mean       Skew
+                                                             (limit 0.8)
+=========== ====== ======== ========== ========== ========== ============
+core_clk    slow   13,992   3.665 ns   4.350 ns   4.052 ns   0.685 ns
+core_clk    fast   13,992   1.489 ns   1.926 ns   1.704 ns   0.437 ns
+smp_clk     slow   2,344    1.914 ns   2.095 ns   1.994 ns   0.182 ns
+smp_clk     fast   2,344    0.801 ns   0.937 ns   0.847 ns   0.136 ns
+host_clk    slow   402      1.421 ns   1.704 ns   1.579 ns   0.284 ns
+host_clk    fast   402      0.616 ns   0.679 ns   0.655 ns   0.063 ns
+=========== ====== ======== ========== ========== ========== ============
 
-The core_clk group holds 11,021 of 13,992 sinks, smp_clk has 2,344 sinks and
-host_clk 402. The slice's own share of the core_clk insertion is 1.79 ns in
-its slow timing model (bimini_cir_clock_balance, ce1b1b6). The check does not
-measure scan_clk. In shift, sign-off reads a mean scan_clk arrival of 4.925 ns
-at slow and a spread of 0.739 ns at the eight scan port registers, against its
-limit of 1.2 ns (bimini_cir_signoff_5, 26d5873).
-
-The east column's core_clk sinks stand as offsets because the ECO's delay on
-the east core_clk tap came out at about 1.65 ns where 0.89 ns was planned.
-Among them are 24 Gray pointer flops of the command and result FIFOs, at +0.78
-to +0.83 ns, which the specification keeps off offset branches (section 11).
+Every sink lies in its clock's main group, so no offset is scheduled, and the
+latest arrival of each group at slow is the clock's insertion delay. The check
+does not measure scan_clk.
 
 5.3 Balance at chip level
 -------------------------
 
-The port budgets of the constraints count from the mean clock arrival at the
-block's registers (section 8), so a chip register that talks to the block must
-see its clock edge when the block's registers do. The mean arrivals are listed
-below (bimini_cir_signoff_5, 26d5873). Each timing model gives the block's
-latency at its clock pins as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, and its port setup, hold and clock-to-output
-arcs are referred to the clock pin, so they include the latency.
+The port budgets of the constraints count from the clock pin of the register
+nearest the mean clock arrival at the block's registers (section 8), so a chip
+register that talks to the block must see its clock edge when the block's
+registers do. The mean arrivals of the functional clocks at slow and fast are
+the means of section 5.2, since every sink lies in its main group. Each
+timing model gives the block's latency at its clock pins as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and its port setup,
+hold and clock-to-output arcs are referred to the clock pin, so they include
+the latency. The models, once built from this layout, give the typical corner
+and scan_clk as well.
 
-=========== ========== ============= ============= ============= =============================
-Clock       Mode       Slow          Typical       Fast          Port register farthest from
-                                                                 the mean, at slow
-=========== ========== ============= ============= ============= =============================
-core_clk    func       4.429 ns      2.807 ns      1.875 ns      no data port
-smp_clk     func       1.909 ns      1.213 ns      0.810 ns      0.096 ns, 130 registers
-host_clk    func       1.572 ns      0.983 ns      0.648 ns      0.109 ns, 108 registers
-scan_clk    shift      4.925 ns      3.103 ns      2.084 ns      0.739 ns, 8 registers
-=========== ========== ============= ============= ============= =============================
+Sign-off holds the port registers of every clock, scan_clk in shift
+included, to the clock's mean arrival at every corner, within 0.5 ns for the
+functional clocks and 1.2 ns for scan_clk. The farthest stands 0.188 ns from
+its mean (bimini_cir_signoff_8).
 
 The chip's clock tree should therefore take each block clock pin as a sink
-with this latency, and balance the capture front end's registers against
-smp_clk, the host bridge's registers against host_clk and the tester's scan
-registers against scan_clk. core_clk carries no synchronous data port. Only
-``core_rst_n`` and, in operation, the static scan ports are timed against it,
-and those are bounded without a clock relation, so the chip need not balance
-core_clk against its own registers.
+with the latency of the block's timing model, and balance the capture front
+end's registers against smp_clk, the host bridge's registers against host_clk
+and the tester's scan registers against scan_clk. core_clk carries no
+synchronous data port. Only ``core_rst_n`` and, in operation, the static scan
+ports are timed against it, and those are bounded without a clock relation,
+so the chip need not balance core_clk against its own registers.
 
 6 Resets
 ========
@@ -340,7 +341,7 @@ take ``test_mode``. The muxes are plain mux cells, because ``test_mode`` is
 static within a mode, so ``test_mode`` must change only while the clocks that
 it switches are stopped, to avoid a clock glitch.
 
-Every flop is on a chain. The chains are listed below (checks, e597322 and
+Every flop is on a chain. The chains are listed below (checks, e74f64a and
 3412b06, which shifted a pattern through every chain).
 
 ========= ======================= ============================================== =============
@@ -422,8 +423,8 @@ host_clk                                                        within the 7.14 
 ==================================================== ========== ===================================================
 
 No crossing joins smp_clk and host_clk directly (specification, section
-5.2). The functional and shift files hold 20 exceptions, which cover 1,376
-endpoints (bimini_cir_signoff_5, 26d5873). The flow also reads the
+5.2). The functional and shift files hold 20 exceptions, which cover 1,382
+endpoints (bimini_cir_signoff_8). The flow also reads the
 file with ``FLOW_SCAN_FREE`` set, which frees ``scan_en`` for buffering and
 bounds it to 35 ns. Sign-off and the chip read the file without it.
 
@@ -464,7 +465,7 @@ Every SDC sources ``/opt/signoff/sdc.tcl`` of the installed sign-off command
 for ``at_mean_arrival``, which picks the reference register on the routed
 level. They are therefore read where that command is installed. Elsewhere the
 reference must be supplied in its place, for example from the mean arrivals of
-section 5.3.
+section 5.2.
 
 9 Corners and timing models
 ===========================
@@ -493,15 +494,21 @@ corner's clock-to-output. The session extracts the routed level again with
 the kit's nominal rules, scales capacitance as sign-off does, and writes the
 model from a copy of the level's functional constraints without
 ``set_driving_cell``, so the chip's own drivers apply in full. The copy keeps
-the derates. Whether the model's arcs carry the derate was not checked. The
-block's models take each slice from the slice's own model of the same corner.
-No hand-off model has been built this way yet. The last hand-off models
-(17a40b5) were written from the nominal extraction at every corner.
+the derates, but ``write_timing_model`` leaves them out, and the slice's slow
+model is byte-identical with and without them. The models therefore carry no
+OCV derate. Their scalar setup and hold checks also ignore the slew that
+arrives at the input. The block's models are written the same way, with each
+slice taken from the slice's own model of the same corner. Section 11 gives
+what this costs at the slice pins. No hand-off model has been built this way
+yet. The last hand-off models (17a40b5) were written from the nominal
+extraction at every corner.
 
-The hand-off SPEF comes from a separate extraction (``scripts/handoff_spef.tcl``),
-which scales resistance as well as capacitance by 1.12 and 0.88. Its slow and
-fast files therefore differ from the parasitics that sign-off and the models
-use (section 11).
+The hand-off SPEF comes from a separate extraction with the kit's nominal
+rules (``scripts/handoff_spef.tcl``). Its slow and fast files scale
+capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's own
+extraction does, so the chip times the block on the parasitics that it was
+signed off with. The last hand-off SPEF (17a40b5) was written before this
+and scaled resistance as well.
 
 10 Measured results
 ===================
@@ -512,59 +519,98 @@ use (section 11).
 The offset record lists every sink outside its clock's main group, one line
 each, with the clock, the kind of sink, the offset in ns from the group's mean
 (slow corner, late arrival), the pin, and the clock tree cells from the port
-to the pin. Its figures are listed below (checks, e597322 and 3412b06).
+to the pin. Its table (``offset_record.txt``, from ``make offset-table``)
+groups the offsets by the tap where their branch leaves the main group, with
+each group's offset at slow and fast and the worst slack of the flat paths
+into and out of it. The figures are listed below (checks, e74f64a and
+3412b06).
 
 =================================== ================== ===========================================
 Figure                              Limit              Measured
 =================================== ================== ===========================================
-Offset sinks                        each recorded      2,971, all on core_clk in the east column
-Largest offset                      1.5 ns             +1.063 ns
-Gray pointer flops on offsets       none               24, +0.783 to +0.826 ns
+Offset sinks                        each recorded      none
+Largest offset                      1.5 ns             none
+Gray pointer flops on offsets       none               none
 =================================== ================== ===========================================
 
-The record fails its check on the Gray pointer flops, so ``make handoff``
-stops before it.
+The record passes its check. It holds no offset, because every sink lies in
+its clock's main group (section 5.2).
 
 10.2 Hold buffers and power
 ---------------------------
 
-The hold-buffer share and the power figures are listed below. Standard-cell
-power is measured on the routed netlists at the typical corner, with the
-activity of the sustained and the armed-idle testbench runs.
+The hold-buffer share and the power figures are listed below. The block's
+share counts the slice once for each of its four copies. Standard-cell power
+is measured on the routed netlists at the typical corner, with the activity of
+the sustained and the armed-idle testbench runs.
 
 =================================== ================== ================================ ==================================
 Figure                              Limit              Measured                         Source
 =================================== ================== ================================ ==================================
-Hold buffers, top                   under 10%          4.77%, 2,446 buffers,            checks, e597322
-                                                       39,606.5 of 829,843.1 um2
+Hold buffers, top                   under 10%          4.59%, 2,348 buffers,            checks, e74f64a
+                                                       37,980.8 of 828,300.8 um2
 Hold buffers, slice                 under 10%          1.51%, 280 buffers,              checks, 3412b06
                                                        4,572.3 of 303,676.1 um2
-Armed-idle standard-cell power      15% of full load   8.86%, 14.173 of 159.895 mW      checks, e597322 and 3412b06
-Block power, sustained workload     none               169.7 mW, of which 135.4 mW      bimini_cir_signoff_5, 26d5873
+Hold buffers, block                 under 10%          2.75%, 56,270.0 of               checks, e74f64a and 3412b06
+                                                       2,043,005.3 um2
+Armed-idle standard-cell power      15% of full load   8.75%, 13.971 of 159.691 mW      checks, e74f64a and 3412b06
+Block power, sustained workload     none               169.5 mW, of which 135.4 mW      bimini_cir_signoff_8
                                                        in macros
-Slice power, sustained workload     none               33.26 mW                         cir_slice_signoff_6, 3412b06
+Slice power, sustained workload     none               33.26 mW                         cir_slice_signoff_7
 =================================== ================== ================================ ==================================
+
+Clock power makes up 7.996 mW of the 13.971 mW drawn while armed. The armed
+and sustained standard-cell power of each unit are listed below
+(``scripts/idle_power_units.py`` on the final netlists of e74f64a and
+3412b06, typical corner).
+
+====================================== ============ ============ ====================
+Unit                                   Armed idle   Clock, idle  Sustained workload
+====================================== ============ ============ ====================
+Top, outside the units                 8.169 mW     6.784 mW     17.999 mW
+``u_sample_fifo``                      3.209 mW     1.169 mW     3.329 mW
+``u_cmd_decoder``                      1.102 mW     0.019 mW     1.112 mW
+``u_frame_ctrl``                       1.011 mW     0.000 mW     4.710 mW
+``u_result_path``                      0.462 mW     0.021 mW     4.503 mW
+``u_slice0`` to ``u_slice3``, each     0.004 mW     0.001 mW     31.226 to 31.498 mW
+``u_sts_store``                        0.000 mW     0.000 mW     1.196 mW
+``u_first_path``                       0.000 mW     0.000 mW     0.567 mW
+``u_sample_spine``                     0.000 mW     0.000 mW     0.554 mW
+``u_pulse_check``                      0.000 mW     0.000 mW     0.349 mW
+====================================== ============ ============ ====================
+
+The top's own cells outside the units draw most of the idle power, nearly all
+of it in the clock. The sample FIFO and the command decoder draw about as much
+while armed as under the workload, and the four gated slices draw 0.004 mW
+each.
 
 10.3 Timing
 -----------
 
-The worst slacks are listed below, all with 5% OCV. Sign-off reads its
-scaled extraction, and the flat check on e597322 read the nominal one. The
-fast figures rest on the SRAMs' -55 C view and are estimates.
+The worst slacks are listed below, all with 5% OCV. Sign-off and the flat
+check both read sign-off's netlists and scaled extraction. The fast figures
+rest on the SRAMs' -55 C view and are estimates.
 
 =============================== ====================== ===================================
 Check                           Slack                  Source
 =============================== ====================== ===================================
-Top setup, func, slow           -0.074 ns, 3 of 15,180 bimini_cir_signoff_5, 26d5873
-                                endpoints
-Top hold, func, slow / fast     +0.113 / +0.017 ns     bimini_cir_signoff_5, 26d5873
-Top setup, shift, slow          +0.763 ns              bimini_cir_signoff_5, 26d5873
-Top hold, shift, slow / fast    +0.045 / +0.017 ns     bimini_cir_signoff_5, 26d5873
-Slice setup, func, slow         +0.211 ns              cir_slice_signoff_6, 3412b06
-Slice hold, func, fast          +0.067 ns              cir_slice_signoff_6, 3412b06
-Flat setup, func, slow          +0.068 ns              checks, e597322 and 3412b06
-Flat hold, func and shift, fast -0.035 ns              checks, e597322 and 3412b06
+Top setup, func, slow           +0.040 ns              bimini_cir_signoff_8
+Top hold, func, slow / fast     +0.185 / +0.049 ns     bimini_cir_signoff_8
+Top setup, shift, slow          +1.028 ns              bimini_cir_signoff_8
+Top hold, shift, slow / fast    +0.182 / +0.049 ns     bimini_cir_signoff_8
+Slice setup, func, slow         +0.211 ns              cir_slice_signoff_7
+Slice hold, worst corner        +0.067 ns              cir_slice_signoff_7
+Flat setup, func, slow          -0.063 ns (core_clk),  checks, e74f64a and 3412b06
+                                +0.040 ns (host_clk),
+                                +1.175 ns (smp_clk)
+Flat setup, shift, slow         +1.028 ns              checks, e74f64a and 3412b06
+Flat hold, func and shift, slow +0.182 ns              checks, e74f64a and 3412b06
+Flat hold, func and shift, fast +0.049 ns              checks, e74f64a and 3412b06
 =============================== ====================== ===================================
+
+The top's worst setup path runs from entry 4 of the result FIFO to
+``res_tdata[3]_reg``, and its worst hold path at fast ends at ``A_DIN[50]``
+of the result buffer's SRAM. The flat setup miss is item 1 of section 11.
 
 11 Known misses and open items
 ==============================
@@ -579,55 +625,50 @@ open items are listed below.
    * - Item
      - State
      - Source
-   * - Top setup at slow
-     - -0.074 ns on 3 of 15,180 endpoints (TNS -0.154 ns), from
-       ``u_sample_fifo.u_fifo.g_head_register.fetch_bin[0]_reg`` through the
-       sample FIFO head's read multiplexer to ``fifo_marker_reg`` and
-       ``fifo_data``, in the west column, after two ECO rounds. Pending.
-     - bimini_cir_signoff_4, e597322, and bimini_cir_signoff_5, 26d5873
-   * - Flat hold at fast
-     - -0.035 ns at ``pair_a[36]_reg/D`` in func and shift, where the top
-       alone reads hold met. Pending.
-     - checks, e597322 and 3412b06
-   * - Offset record
-     - The east core_clk tap's delay overshot, so 2,971 east-column sinks
-       stand about +0.8 ns apart, with 24 Gray pointer flops of the command
-       and result FIFOs on offset branches. Pending. ``make handoff`` stops
-       before the record and the manifest.
-     - checks, e597322
-   * - Block views
-     - GDS, LEF, Liberty, netlist and SPEF of the block were built from the
-       layout of 17a40b5 and not from the repaired layout of e597322.
+   * - Flat setup at slow
+     - -0.063 ns on the release of the core reset into ``u_slice0``, from
+       ``u_core_west_reset.stage[1]_reg`` to
+       ``u_slice0/u_lanes.g_group[2].odd_sum[1]_reg/RESET_B`` (recovery).
+       Every other flat figure is met. Sign-off, which takes the slice from
+       its model, reads +0.235 ns at ``u_slice0/rst_n``, because the model
+       carries no derate (next item), so the ECO did not see the miss.
+       Pending.
+     - checks, e74f64a and 3412b06
+   * - Model boundary
+     - The slice's Liberty models read more slack than the flat layout, by
+       more than the check's 0.010 ns, in 4,734 pin checks. Setup at slow is
+       optimistic at 1,152 of 1,156 slice pins in func and at all 1,152 in
+       shift, by up to 0.524 ns in shift and 1.927 ns at
+       ``u_slice0/scan_in[0]``, which func bounds without a clock relation.
+       Hold is optimistic at 218 of 1,148 pins at slow, by up to 0.114 ns,
+       and at 198 at fast, by up to 0.052 ns. The models carry no OCV
+       derate, and their scalar checks ignore the input slew. Pending.
+     - checks, e74f64a and 3412b06
+   * - Hand-off views
+     - ``make handoff`` has not been run on the layout of e74f64a. The
+       block's GDS, LEF, Liberty, netlist and SPEF date from 17a40b5, and
+       the offset record, its table and the manifest have not been built
+       (section 2).
      - last hand-off build, 17a40b5
-   * - Timing models
-     - Written from each corner's extraction only since commit f639878. The
-       slice models that ``bimini_cir_signoff_5`` read, and every hand-off
-       model built so far, came from the nominal extraction at every
-       corner.
-     - ``flow/views.tcl``
-   * - Hand-off SPEF
-     - Slow and fast files scale resistance by 1.12 and 0.88 as well as
-       capacitance, where sign-off and the models scale capacitance only.
-     - ``scripts/handoff_spef.tcl``
-   * - Clock tree and flat timing figures
-     - ``make checks`` on e597322 read the nominal extraction for flat
-       timing and the clock sink tables. Since f639878 both read sign-off's
-       own netlists and scaled parasitics, and their figures on the next
-       layout replace those above.
-     - checks, e597322
-   * - Fast-corner SRAM view
-     - The kit's fast SRAM view is at -55 C, not -40 C, so fast figures at
-       macro pins and the fast models are estimates.
-     - kit
-   * - Antenna at the slice inputs
-     - Not checked by sign-off at the top, for want of ``ANTENNAGATEAREA``
-       in the slice's LEF. The flow puts a diode beside every slice input.
-     - bimini_cir_signoff_5, 26d5873
-   * - Metal density
-     - Not checked by sign-off's DRC at either level.
-     - bimini_cir_signoff_5, cir_slice_signoff_6
    * - Full rebuild
-     - ``make signoff`` was last run whole from a clean checkout of af321bb,
-       before the ECO stage. The layouts of e597322 and 3412b06 were built
-       stage by stage.
-     - make_signoff, af321bb
+     - ``make signoff`` from a clean checkout was last run at 5a636ff, on
+       the flow of e597322, where it gave the recorded figures of
+       ``bimini_cir_signoff_5`` again to the last digit. It has not yet been
+       run on e74f64a, whose layout was built stage by stage.
+     - clean_signoff_1, 5a636ff
+
+The model boundary item bears on every timing run that takes the slices from
+their models, and on the block's own models, which are written the same way
+and take each slice from its model. Such a run can pass paths that fail on
+the layout, as the reset release of the first item shows. Chip timing of the
+block should therefore run flat, on the netlists and SPEF of both levels.
+Where it uses the models, it must add margin at the slice inputs, and at the
+block inputs whose paths end in a slice, of at least the optimism that the
+check reports for that pin (``build/checks/model_boundary_slow.txt`` and
+``model_boundary_fast.txt``).
+
+Two checks were not made. Sign-off did not check the antenna at the slice
+inputs at the top, for want of ``ANTENNAGATEAREA`` in the slice's LEF, and
+the flow puts a diode beside every slice input. Sign-off's DRC did not check
+metal density at either level (``bimini_cir_signoff_8``,
+``cir_slice_signoff_7``).

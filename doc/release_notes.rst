@@ -3,11 +3,11 @@ bimini-cir 1.0 release notes
 ============================
 
 Release 1.0 is not yet tagged, and these notes are its draft. Their figures
-come from the top's sign-off run ``bimini_cir_signoff_5`` (commit 26d5873, on
-the layout of e597322), the slice's sign-off run ``cir_slice_signoff_6``
-(commit 3412b06), and ``make checks`` on the final databases of e597322 (top)
-and 3412b06 (slice). The block is not signed off, and section 4 lists what
-stands in the way.
+come from the top's sign-off run ``bimini_cir_signoff_8`` on the layout of
+e74f64a, the slice's sign-off run ``cir_slice_signoff_7`` on the slice's
+layout of 3412b06, and ``make checks`` on the final databases of both. Both
+levels give SIGNOFF PASS, but the block is not signed off, and section 4
+lists what stands in the way.
 
 1 The design
 ============
@@ -39,84 +39,83 @@ File                                Content                              Variant
 ``sdc/LEVEL_shift.sdc``             Scan shift constraints               one
 =================================== ==================================== =================================
 
-LEVEL is ``cir_slice`` or ``bimini_cir``, which makes 22 files. Two more
+LEVEL is ``cir_slice`` or ``bimini_cir``, which makes 22 files. Three more
 complete the set: ``offsets.txt``, the offset record of the clock trees of
-both levels, and ``manifest.txt``, which gives the size and SHA-256 of every
-file. The block's views have not yet been built from the layout of e597322,
-and the offset record is not written while its check fails.
+both levels, ``offset_record.txt``, the same record grouped by branch at slow
+and fast, and ``manifest.txt``, which gives the size and SHA-256 of every file
+and the commit that they were checked against. The slow and fast SPEF scale
+capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's
+extraction does. No view has yet been built from the layout of e74f64a.
 
 3 Figures
 =========
 
-The measured figures of this draft are listed below, each with its run and
-commit. "checks" is ``make checks`` on the final databases of e597322 (top)
-and 3412b06 (slice).
+The measured figures of this draft are listed below, each with its run.
+"checks" is ``make checks`` on the final databases of e74f64a (top) and
+3412b06 (slice).
 
 =================================== ================== ================================ ================================
-Figure                              Limit              Measured                         Run, commit
+Figure                              Limit              Measured                         Run
 =================================== ================== ================================ ================================
-Top setup, func, slow               >= 0               -0.074 ns, 3 of 15,180           bimini_cir_signoff_5, 26d5873
-                                                       endpoints, TNS -0.154 ns
-Top hold, func, slow / fast         >= 0               +0.113 / +0.017 ns               bimini_cir_signoff_5, 26d5873
-Top setup, shift, slow              >= 0               +0.763 ns                        bimini_cir_signoff_5, 26d5873
-Top hold, shift, slow / fast        >= 0               +0.045 / +0.017 ns               bimini_cir_signoff_5, 26d5873
-Slice setup, func, slow             >= 0               +0.211 ns                        cir_slice_signoff_6, 3412b06
-Slice hold, func, fast              >= 0               +0.067 ns                        cir_slice_signoff_6, 3412b06
-Flat setup, func, slow              >= 0               +0.068 ns                        checks
-Flat hold, func and shift, fast     >= 0               -0.035 ns                        checks
-core_clk insertion, slice sink      5.1 ns             4.952 ns                         checks
-smp_clk, host_clk insertion         2.7 ns             2.047 ns, 1.688 ns               checks
-Skew, core_clk, smp_clk, host_clk   0.8 ns             0.493, 0.189, 0.230 ns           checks
-Scheduled offsets                   1.5 ns, recorded   2,971 sinks, largest +1.063 ns,  checks
-                                                       24 Gray pointer flops among them
-Hold-buffer share, top / slice      under 10%          4.77% / 1.51%                    checks
-Armed-idle standard-cell power      15% of full load   8.86%, 14.173 of 159.895 mW      checks
-Static IR drop, top, VDD / VSS      1.5%               0.742% / 0.678%                  checks
+Top setup, func, slow               >= 0               +0.040 ns                        bimini_cir_signoff_8
+Top hold, func, slow / fast         >= 0               +0.185 / +0.049 ns               bimini_cir_signoff_8
+Top setup, shift, slow              >= 0               +1.028 ns                        bimini_cir_signoff_8
+Top hold, shift, slow / fast        >= 0               +0.182 / +0.049 ns               bimini_cir_signoff_8
+Slice setup, func, slow             >= 0               +0.211 ns                        cir_slice_signoff_7
+Slice hold, worst corner            >= 0               +0.067 ns                        cir_slice_signoff_7
+Flat setup, func, slow              >= 0               -0.063 ns, reset release into    checks
+                                                       ``u_slice0``
+Flat hold, func and shift, fast     >= 0               +0.049 ns                        checks
+Slice models against flat           0.010 ns           4,734 pin checks over,           checks
+                                                       setup up to +1.927 ns
+core_clk insertion                  5.1 ns             4.350 ns                         checks
+smp_clk, host_clk insertion         2.7 ns             2.095 ns, 1.704 ns               checks
+Skew, core_clk, smp_clk, host_clk   0.8 ns             0.685, 0.182, 0.284 ns           checks
+Scheduled offsets                   1.5 ns, recorded   none                             checks
+Hold buffers, top / slice / block   under 10%          4.59% / 1.51% / 2.75%            checks
+Armed-idle standard-cell power      15% of full load   8.75%, 13.971 of 159.691 mW      checks
+Static IR drop, top, VDD / VSS      1.5%               0.867% / 0.673%                  checks
 Static IR drop, slice, VDD / VSS    1.5%               0.950% / 0.212%                  checks
-IR share left to the chip,          3% less the        1.308% / 2.110%                  checks
-VDD / VSS                           block's drop
-Block power, sustained workload     none               169.7 mW at typical, 135.4 mW    bimini_cir_signoff_5, 26d5873
+IR left to the chip, VDD / VSS      3% less the        1.183% / 2.115%                  checks
+                                    block's drop
+Block power, sustained workload     none               169.5 mW at typical, 135.4 mW    bimini_cir_signoff_8
                                                        in macros
-Input rate, sustained workload      100%               100%                             bimini_cir_signoff_5, 26d5873
-Line and branch coverage            none               99.66% and 98.70%                bimini_cir_signoff_5, 26d5873
-Cells, four slices and top          about 82,000       80,445                           bimini_cir_signoff_5, 26d5873
+Input rate, sustained workload      100%               100%                             bimini_cir_signoff_8
 Slice utilization                   52%                51.74%                           checks
 Channels between slices             30 um              26.46 um                         checks
 TopMetal2 lines wider than 5 um     TM2.bR spacing     none                             checks
-DRC, LVS, antenna, routing          clean              clean at both levels             bimini_cir_signoff_5, 26d5873,
-                                                                                        cir_slice_signoff_6, 3412b06
+DRC, LVS, antenna, routing          clean              clean at both levels             bimini_cir_signoff_8,
+                                                                                        cir_slice_signoff_7
 =================================== ================== ================================ ================================
 
 The fast-corner figures rest on the kit's SRAM view at -55 C in place of
--40 C, so they are estimates. The flat timing and clock tree figures of the
-checks were read on the nominal extraction, where sign-off reads its own
-scaled one.
+-40 C, so they are estimates. The flat timing, model boundary and clock tree
+figures of the checks read sign-off's own netlists and parasitics.
 
 4 Known misses
 ==============
 
 The items below keep the block from sign-off or from a complete hand-off.
 
-* Top setup misses by 0.074 ns at slow on three endpoints of the sample FIFO
-  head's read path, after two ECO rounds (``bimini_cir_signoff_5``, 26d5873).
-* Flat hold misses by 0.035 ns at fast at ``pair_a[36]_reg/D`` in both modes,
-  where the top alone reads hold met (checks).
-* The offset record fails. The east core_clk tap's delay came out at about
-  1.65 ns where 0.89 ns was planned, so the east column's 2,971 sinks stand
-  about +0.8 ns apart, with 24 Gray pointer flops of the command and result
-  FIFOs among them (checks). ``make handoff`` stops before the record and the
-  manifest.
-* The block's GDS, LEF, Liberty, netlist and SPEF were last built from the
-  layout of 17a40b5, not from e597322.
-* The timing models are written from each corner's extraction since commit
-  f639878. Every model built so far, the slice models that
-  ``bimini_cir_signoff_5`` read included, came from the nominal extraction.
-* The hand-off SPEF scales resistance as well as capacitance at slow and
-  fast, where sign-off scales capacitance only.
-* Sign-off did not check the antenna at the slice inputs, for want of
-  ``ANTENNAGATEAREA`` in the slice's LEF, nor metal density at either level.
-* ``make signoff`` was last run whole from a clean checkout of af321bb, before
-  the ECO stage.
+* Flat setup misses by 0.063 ns at slow on the release of the core reset into
+  ``u_slice0``, from ``u_core_west_reset.stage[1]_reg`` to a ``RESET_B`` pin
+  of the slice's lanes (checks). Sign-off reads the path through the slice's
+  model and passes it.
+* The slice's Liberty models read more slack than the flat layout at most
+  slice pins, because they carry no OCV derate and their scalar checks ignore
+  the input slew (checks). Timing with the models, the block's own included,
+  needs margin at the slice inputs and at block inputs whose paths end in a
+  slice, or must run flat. The integration notes, section 11, give the
+  figures.
+* The hand-off views have not been rebuilt from the layout of e74f64a, since
+  ``make handoff`` has not been run on it. The block's GDS, LEF, Liberty,
+  netlist and SPEF date from 17a40b5.
+* ``make signoff`` from a clean checkout was last run at 5a636ff
+  (``clean_signoff_1``), where it gave the figures of ``bimini_cir_signoff_5``
+  again exactly. It has not yet been run on e74f64a.
+
+Sign-off did not check the antenna at the slice inputs, for want of
+``ANTENNAGATEAREA`` in the slice's LEF, nor metal density at either level.
 
 5 Rebuilding
 ============
@@ -135,7 +134,7 @@ Command                         Does
                                 and ``make checks``. It stops at the first step that fails, and shows
                                 the last line of each level's sign-off from ``build/signoff/LEVEL.log``.
 ``make handoff``                The views of section 2 from the final databases of both levels, the
-                                offset record and the manifest. It builds no layout.
+                                offset record and its table, and the manifest. It builds no layout.
 ``make checks``                 The project's own checks on the final databases, again, for instance
                                 after a change to a check.
 =============================== =========================================================================
@@ -143,5 +142,5 @@ Command                         Does
 Only SIGNOFF PASS at both levels, with every project check passing, signs the
 block off. ``signoff`` exits with status 0 on SIGNOFF OPEN as well, so ``make
 signoff`` goes on past an open level and prints each level's last line at the
-end. While the offset record fails, ``make handoff-slice handoff-top`` builds
-the views of both levels without it.
+end. ``make handoff-slice`` and ``make handoff-top`` build the views of one
+level without the offset record.
