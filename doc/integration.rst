@@ -46,37 +46,34 @@ first be taken through their final stage, which ``make signoff`` does. The
 block's GDS contains the four slices and the SRAMs, so the slice's own views
 serve reference and flat analysis only.
 
-The files and the state of the last hand-off build are listed below. That
-build ran on the final databases of commit 17a40b5. The slice's layout of
-17a40b5 is the one signed off in ``cir_slice_signoff_6`` and
-``cir_slice_signoff_7``. The block's layout of 17a40b5 has since been
-replaced by the layout of e74f64a, and ``make handoff`` has not yet been run
-on it.
+The files are listed below. The last hand-off build ran on the signed-off
+layouts, the top of e74f64a and the slice of 3412b06, at commit 6d206bb with
+a clean tree. Its manifest is kept as ``runs/handoff_manifest.txt``.
 
 ============================================ ============================================ ===========================
 File under ``build/handoff/``                Content                                      Last build
 ============================================ ============================================ ===========================
-``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        17a40b5, not rebuilt
-``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     17a40b5, not rebuilt
+``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        6d206bb
+``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     6d206bb
                                              obstructions on every routing layer
-``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            17a40b5, not rebuilt
-``netlist/bimini_cir.v``                     Routed netlist without fill cells            17a40b5, not rebuilt
-``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           17a40b5, not rebuilt
+``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            6d206bb
+``netlist/bimini_cir.v``                     Routed netlist without fill cells            6d206bb
+``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           6d206bb
 ``sdc/bimini_cir.sdc``                       Functional constraints                       current
 ``sdc/bimini_cir_shift.sdc``                 Scan shift constraints                       current
-``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    17a40b5, signed-off
+``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    6d206bb, signed-off
                                                                                           layout
-``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  17a40b5, written before
-                                                                                          per-corner extraction
-``netlist/cir_slice.v``                      Routed slice netlist without fill cells      17a40b5, signed-off
+``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  6d206bb, from each
+                                                                                          corner's extraction
+``netlist/cir_slice.v``                      Routed slice netlist without fill cells      6d206bb, signed-off
                                                                                           layout
-``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             17a40b5, resistance
-                                                                                          scaled too (section 9)
+``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             6d206bb, capacitance
+                                                                                          scaled as sign-off's
 ``sdc/cir_slice.sdc``                        Slice functional constraints                 current
 ``sdc/cir_slice_shift.sdc``                  Slice scan shift constraints                 current
-``offsets.txt``                              Offset record, slices included (10.1)        not built
-``offset_record.txt``                        Offset record by branch, slow and fast       not built
-``manifest.txt``                             Size and SHA-256 of each file, commit        not built
+``offsets.txt``                              Offset record, slices included (10.1)        6d206bb
+``offset_record.txt``                        Offset record by branch, slow and fast       6d206bb
+``manifest.txt``                             Size and SHA-256 of each file, commit        6d206bb
 ============================================ ============================================ ===========================
 
 The block's SPEF holds only its own nets, and each slice instance takes the
@@ -645,11 +642,10 @@ open items are listed below.
        derate, and their scalar checks ignore the input slew. Pending.
      - checks, e74f64a and 3412b06
    * - Hand-off views
-     - ``make handoff`` has not been run on the layout of e74f64a. The
-       block's GDS, LEF, Liberty, netlist and SPEF date from 17a40b5, and
-       the offset record, its table and the manifest have not been built
-       (section 2).
-     - last hand-off build, 17a40b5
+     - The block's Liberty models are written as the slice's are, so they
+       carry no OCV derate either. They have not been compared with the
+       flat layout at the block's boundary.
+     - make handoff, 6d206bb
    * - Full rebuild
      - ``make signoff`` from a clean checkout was last run at 5a636ff, on
        the flow of e597322, where it gave the recorded figures of

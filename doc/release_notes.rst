@@ -107,9 +107,9 @@ The items below keep the block from sign-off or from a complete hand-off.
   needs margin at the slice inputs and at block inputs whose paths end in a
   slice, or must run flat. The integration notes, section 11, give the
   figures.
-* The hand-off views have not been rebuilt from the layout of e74f64a, since
-  ``make handoff`` has not been run on it. The block's GDS, LEF, Liberty,
-  netlist and SPEF date from 17a40b5.
+* The block's own Liberty models are written as the slice's are and carry no
+  OCV derate either. They have not been compared with the flat layout at the
+  block's boundary.
 * ``make signoff`` from a clean checkout was last run at 5a636ff
   (``clean_signoff_1``), where it gave the figures of ``bimini_cir_signoff_5``
   again exactly. It has not yet been run on e74f64a.
