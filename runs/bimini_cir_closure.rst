@@ -52,7 +52,15 @@ The launch branch had three ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_buf_4``
 (1.9 ns). The common path ended at ``clock_split18719``, so the 5% derates
 applied to about 4 ns of unshared clock path. The capture clock arrived
 0.32 ns before the launch clock on that path, with 0.116 ns of reconvergence
-credit (``bimini_cir_signoff_4``, slow setup report).
+credit (``bimini_cir_signoff_4``, slow setup report)::
+
+    3.4083 ^ core_clk_balance18800/X (sg13g2_buf_4)
+    3.9046 ^ u_sample_fifo.u_fifo.g_head_register.fetch_bin[0]_reg/CLK (sg13g2_sdfrbpq_1)
+    ...
+    9.9196 ^ core_clk_balance18826/X (sg13g2_buf_4)
+    10.7223 ^ fifo_marker_reg/CLK (sg13g2_sdfrbpq_1)
+    0.1159   10.6239   clock reconvergence pessimism
+    -0.0739   slack (VIOLATED)
 
 The tree stage now puts the delay that every branch below a buffer needs in
 front of that buffer, once, and the fanout split keeps the gates in front of
@@ -67,7 +75,9 @@ reconvergence credit rose to 0.296 ns::
     0.2961   10.8974   clock reconvergence pessimism
     0.0613   slack (MET)
 
-The read multiplexer and its select buffers were not changed.
+The read multiplexer and its select buffers were not changed. On the layout of
+e74f64a the worst setup path at slow runs from the result FIFO's entries to
+``res_tdata`` at +0.040 ns (``bimini_cir_signoff_8``).
 
 3 Column balance
 ----------------
