@@ -148,10 +148,14 @@ register of ``u_slice0`` (recovery). Timed with the slice's model, the same
 path reads +0.235 ns at ``u_slice0/rst_n``. A slow model written without the
 slice's 5% derates is byte-identical to the one written with them, so
 write_timing_model leaves the derates out, and the model's recovery arc is
-0.30 ns short of the flat path. A check derate on the slice instances in the
-ECO's repair session was tried in a probe on ``5_2_route.odb``: its round-0
-slack was identical to the run without it (-0.601 ns, -20.198 ns TNS), so
-the derate did not reach the model's checks, and the probe was stopped.
+0.30 ns short of the flat path. A check derate of 1.15 on the slice
+instances in the ECO's repair session was tried in a probe on
+``5_2_route.odb`` and stopped after round 0, whose slack equalled the run
+without it (-0.601 ns, -20.198 ns TNS). That shows only that no failing path
+ended in a slice before repair. In an OpenSTA session with the model, the
+same derate takes the recovery check at ``u_slice0/rst_n`` from 2.143 to
+2.464 ns and its slack from +0.235 to -0.087 ns, so it does reach the
+model's checks. Its effect on repair was not run.
 
 The model boundary check (``make check-model-boundary``) compares the top
 timed with the slice's model against the flat layout at every slice pin. On
