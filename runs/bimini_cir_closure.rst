@@ -165,7 +165,30 @@ mode), hold at fast on 198 of 1,148 pins (up to +0.05 ns). The scan inputs
 read up to +1.93 ns in func mode, where the top bounds them by a maximum
 delay that ignores clock latency, which a model cannot represent.
 
-6 Results
+6 Clean checkout of d5bc9e6
+---------------------------
+
+``make signoff`` was started from a clean checkout of d5bc9e6
+(``clean_signoff_2``), whose flow is that of e74f64a. The slice came out
+equal to the build's (DEF and views byte for byte) and signed off again. The
+top's floorplan and synthesis were equal too, but its global placement was
+not: the timing-driven step inserted 1,828 buffers in its first repair, where
+the build and the first clean checkout had 1,827::
+
+    <      8400 |     +0.3% |     516 |     1827 |     19753
+    >      8400 |     +0.3% |     516 |     1828 |     19753
+
+So the placer does not repeat exactly at a fixed thread count, and a clean
+rebuild can give another layout from the same files. In that layout the ECO's
+second round found the smp_clk scan line 0.179 ns long and stopped on the
+first swap (``STA-0124 instance type 'odb__dbInst' is not an instance``):
+the trimming procedure passed a database instance to ``replace_cell``. It
+now passes the timing instance. The layouts of this record never took that
+branch, since every lag they measured was positive or within 0.05 ns, so
+their ECO databases stand. The run ended there, and no other figure of it is
+used.
+
+7 Results
 ---------
 
 The table below compares the layout of e597322 with that of e74f64a.
@@ -192,7 +215,7 @@ Armed-idle power                    8.86%                        8.75% (13.971 o
 IR drop, top VDD                    0.74%                        0.87%
 =================================== ============================ ============================
 
-7 Not done
+8 Not done
 ----------
 
 The flat reset path into ``u_slice0`` and the model boundary check stay open
