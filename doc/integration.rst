@@ -15,10 +15,17 @@ records and reset behaviour are specified in the bimini-cir interface and
 register datasheet, and the design in the bimini-cir specification.
 
 The block is not yet signed off. Both levels give SIGNOFF PASS, the top in
-``bimini_cir_signoff_8`` on the layout of e74f64a and the slice in
-``cir_slice_signoff_7``, but the project's checks fail flat timing and the
-model boundary check on that layout, and ``make signoff`` has not yet rebuilt
-it from a clean checkout. Section 11 lists every miss and open item.
+``bimini_cir_signoff_9`` on the layout of ea2b3c2 and the slice in
+``cir_slice_signoff_7``, and flat timing passes, but the project's model
+boundary check fails, and no clean checkout has yet rebuilt that layout.
+Section 11 lists every miss and open item.
+
+The final layout of the top is that of ea2b3c2. It differs from the layout
+of e74f64a only by the ECO's last repairs, and where this document names
+e74f64a, its clock, hold-buffer, idle power and IR figures were measured
+again on ea2b3c2 (``runs/bimini_cir_measured.rst``) and agree to within
+0.004 ns, 0.01 mW and 0.005 points, except the top's VSS drop of 0.678%
+against 0.673%.
 
 Every measured figure below names the run it comes from. The runs are listed
 in the table below, and a run on a new layout replaces them.
@@ -26,8 +33,10 @@ in the table below, and a run on a new layout replaces them.
 ======================== =============================== ==============================================
 Run                      Commit                          Content
 ======================== =============================== ==============================================
+bimini_cir_signoff_9     ea2b3c2                         Sign-off of the top, SIGNOFF PASS, 30 passed,
+                                                         recorded; the final layout
 bimini_cir_signoff_8     e74f64a                         Sign-off of the top, SIGNOFF PASS, 30 passed,
-                                                         figures recorded in ``runs/signoff.csv``
+                                                         recorded before ``bimini_cir_signoff_9``
 cir_slice_signoff_7      f639878, layout of 3412b06      Sign-off of the slice, SIGNOFF PASS, 30 passed,
                                                          on the same GDS as ``cir_slice_signoff_6``
 checks                   e74f64a (top), 3412b06 (slice)  ``make checks`` on the final layouts
@@ -591,23 +600,27 @@ rest on the SRAMs' -55 C view and are estimates.
 =============================== ====================== ===================================
 Check                           Slack                  Source
 =============================== ====================== ===================================
-Top setup, func, slow           +0.040 ns              bimini_cir_signoff_8
-Top hold, func, slow / fast     +0.185 / +0.049 ns     bimini_cir_signoff_8
-Top setup, shift, slow          +1.028 ns              bimini_cir_signoff_8
-Top hold, shift, slow / fast    +0.182 / +0.049 ns     bimini_cir_signoff_8
+Top setup, func, slow           +0.053 ns              bimini_cir_signoff_9
+Top hold, func, slow / fast     +0.185 / +0.050 ns     bimini_cir_signoff_9
+Top setup, shift, slow          +1.056 ns              bimini_cir_signoff_9
+Top hold, shift, slow / fast    +0.185 / +0.050 ns     bimini_cir_signoff_9
 Slice setup, func, slow         +0.211 ns              cir_slice_signoff_7
 Slice hold, worst corner        +0.067 ns              cir_slice_signoff_7
-Flat setup, func, slow          -0.063 ns (core_clk),  checks, e74f64a and 3412b06
-                                +0.040 ns (host_clk),
+Flat setup, func, slow          +0.070 ns (core_clk),  checks, ea2b3c2 and 3412b06
+                                +0.053 ns (host_clk),
                                 +1.175 ns (smp_clk)
-Flat setup, shift, slow         +1.028 ns              checks, e74f64a and 3412b06
-Flat hold, func and shift, slow +0.182 ns              checks, e74f64a and 3412b06
-Flat hold, func and shift, fast +0.049 ns              checks, e74f64a and 3412b06
+Flat setup, shift, slow         +1.056 ns              checks, ea2b3c2 and 3412b06
+Flat hold, func and shift, slow +0.185 ns              checks, ea2b3c2 and 3412b06
+Flat hold, func and shift, fast +0.050 ns              checks, ea2b3c2 and 3412b06
 =============================== ====================== ===================================
 
 The top's worst setup path runs from entry 4 of the result FIFO to
-``res_tdata[3]_reg``, and its worst hold path at fast ends at ``A_DIN[50]``
-of the result buffer's SRAM. The flat setup miss is item 1 of section 11.
+``res_tdata[39]_reg``, and its worst hold path at fast ends at ``A_DIN[50]``
+of the result buffer's SRAM. The ECO derates the slices' setup and recovery
+checks by 15% for its repair, because the slice's models leave the slice's
+own derates out. On the layout of e74f64a, repaired without that derate, the
+flat check missed setup by 0.063 ns on the release of the core reset into
+``u_slice0``, which sign-off read at +0.235 ns through the model.
 
 11 Known misses and open items
 ==============================
@@ -622,18 +635,9 @@ open items are listed below.
    * - Item
      - State
      - Source
-   * - Flat setup at slow
-     - -0.063 ns on the release of the core reset into ``u_slice0``, from
-       ``u_core_west_reset.stage[1]_reg`` to
-       ``u_slice0/u_lanes.g_group[2].odd_sum[1]_reg/RESET_B`` (recovery).
-       Every other flat figure is met. Sign-off, which takes the slice from
-       its model, reads +0.235 ns at ``u_slice0/rst_n``, because the model
-       carries no derate (next item), so the ECO did not see the miss.
-       Pending.
-     - checks, e74f64a and 3412b06
    * - Model boundary
      - The slice's Liberty models read more slack than the flat layout, by
-       more than the check's 0.010 ns, in 4,734 pin checks. Setup at slow is
+       more than the check's 0.010 ns, in 4,752 pin checks (layout of ea2b3c2). Setup at slow is
        optimistic at 1,152 of 1,156 slice pins in func and at all 1,152 in
        shift, by up to 0.524 ns in shift and 1.927 ns at
        ``u_slice0/scan_in[0]``, which func bounds without a clock relation.
@@ -649,9 +653,12 @@ open items are listed below.
    * - Full rebuild
      - ``make signoff`` from a clean checkout was last run at 5a636ff, on
        the flow of e597322, where it gave the recorded figures of
-       ``bimini_cir_signoff_5`` again to the last digit. It has not yet been
-       run on e74f64a, whose layout was built stage by stage.
-     - clean_signoff_1, 5a636ff
+       ``bimini_cir_signoff_5`` again to the last digit. A clean checkout
+       of d5bc9e6 placed the top one buffer apart from the build and
+       stopped in its ECO on a fault that is now mended. No clean checkout
+       has yet rebuilt the layout of ea2b3c2, whose stages were run one by
+       one.
+     - clean_signoff_1, 5a636ff; clean_signoff_2, d5bc9e6
 
 The model boundary item bears on every timing run that takes the slices from
 their models, and on the block's own models, which are written the same way

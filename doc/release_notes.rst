@@ -3,8 +3,8 @@ bimini-cir 1.0 release notes
 ============================
 
 Release 1.0 is not yet tagged, and these notes are its draft. Their figures
-come from the top's sign-off run ``bimini_cir_signoff_8`` on the layout of
-e74f64a, the slice's sign-off run ``cir_slice_signoff_7`` on the slice's
+come from the top's sign-off run ``bimini_cir_signoff_9`` on the layout of
+ea2b3c2, the slice's sign-off run ``cir_slice_signoff_7`` on the slice's
 layout of 3412b06, and ``make checks`` on the final databases of both. Both
 levels give SIGNOFF PASS, but the block is not signed off, and section 4
 lists what stands in the way.
@@ -45,46 +45,46 @@ both levels, ``offset_record.txt``, the same record grouped by branch at slow
 and fast, and ``manifest.txt``, which gives the size and SHA-256 of every file
 and the commit that they were checked against. The slow and fast SPEF scale
 capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's
-extraction does. No view has yet been built from the layout of e74f64a.
+extraction does. The last hand-off build was of the layout of e74f64a
+(``runs/handoff_manifest.txt``), not yet of ea2b3c2.
 
 3 Figures
 =========
 
 The measured figures of this draft are listed below, each with its run.
-"checks" is ``make checks`` on the final databases of e74f64a (top) and
+"checks" is ``make checks`` on the final databases of ea2b3c2 (top) and
 3412b06 (slice).
 
 =================================== ================== ================================ ================================
 Figure                              Limit              Measured                         Run
 =================================== ================== ================================ ================================
-Top setup, func, slow               >= 0               +0.040 ns                        bimini_cir_signoff_8
-Top hold, func, slow / fast         >= 0               +0.185 / +0.049 ns               bimini_cir_signoff_8
-Top setup, shift, slow              >= 0               +1.028 ns                        bimini_cir_signoff_8
-Top hold, shift, slow / fast        >= 0               +0.182 / +0.049 ns               bimini_cir_signoff_8
+Top setup, func, slow               >= 0               +0.053 ns                        bimini_cir_signoff_9
+Top hold, func, slow / fast         >= 0               +0.185 / +0.050 ns               bimini_cir_signoff_9
+Top setup, shift, slow              >= 0               +1.056 ns                        bimini_cir_signoff_9
+Top hold, shift, slow / fast        >= 0               +0.185 / +0.050 ns               bimini_cir_signoff_9
 Slice setup, func, slow             >= 0               +0.211 ns                        cir_slice_signoff_7
 Slice hold, worst corner            >= 0               +0.067 ns                        cir_slice_signoff_7
-Flat setup, func, slow              >= 0               -0.063 ns, reset release into    checks
-                                                       ``u_slice0``
-Flat hold, func and shift, fast     >= 0               +0.049 ns                        checks
-Slice models against flat           0.010 ns           4,734 pin checks over,           checks
+Flat setup, func, slow              >= 0               +0.053 ns                        checks
+Flat hold, func and shift, fast     >= 0               +0.050 ns                        checks
+Slice models against flat           0.010 ns           4,752 pin checks over,           checks
                                                        setup up to +1.927 ns
-core_clk insertion                  5.1 ns             4.350 ns                         checks
+core_clk insertion                  5.1 ns             4.346 ns                         checks
 smp_clk, host_clk insertion         2.7 ns             2.095 ns, 1.704 ns               checks
-Skew, core_clk, smp_clk, host_clk   0.8 ns             0.685, 0.182, 0.284 ns           checks
+Skew, core_clk, smp_clk, host_clk   0.8 ns             0.684, 0.181, 0.284 ns           checks
 Scheduled offsets                   1.5 ns, recorded   none                             checks
 Hold buffers, top / slice / block   under 10%          4.59% / 1.51% / 2.75%            checks
-Armed-idle standard-cell power      15% of full load   8.75%, 13.971 of 159.691 mW      checks
+Armed-idle standard-cell power      15% of full load   8.75%, 13.971 of 159.697 mW      checks
 Static IR drop, top, VDD / VSS      1.5%               0.867% / 0.673%                  checks
 Static IR drop, slice, VDD / VSS    1.5%               0.950% / 0.212%                  checks
 IR left to the chip, VDD / VSS      3% less the        1.183% / 2.115%                  checks
                                     block's drop
-Block power, sustained workload     none               169.5 mW at typical, 135.4 mW    bimini_cir_signoff_8
+Block power, sustained workload     none               169.5 mW at typical, 135.4 mW    bimini_cir_signoff_9
                                                        in macros
-Input rate, sustained workload      100%               100%                             bimini_cir_signoff_8
+Input rate, sustained workload      100%               100%                             bimini_cir_signoff_9
 Slice utilization                   52%                51.74%                           checks
 Channels between slices             30 um              26.46 um                         checks
 TopMetal2 lines wider than 5 um     TM2.bR spacing     none                             checks
-DRC, LVS, antenna, routing          clean              clean at both levels             bimini_cir_signoff_8,
+DRC, LVS, antenna, routing          clean              clean at both levels             bimini_cir_signoff_9,
                                                                                         cir_slice_signoff_7
 =================================== ================== ================================ ================================
 
@@ -97,10 +97,6 @@ figures of the checks read sign-off's own netlists and parasitics.
 
 The items below keep the block from sign-off or from a complete hand-off.
 
-* Flat setup misses by 0.063 ns at slow on the release of the core reset into
-  ``u_slice0``, from ``u_core_west_reset.stage[1]_reg`` to a ``RESET_B`` pin
-  of the slice's lanes (checks). Sign-off reads the path through the slice's
-  model and passes it.
 * The slice's Liberty models read more slack than the flat layout at most
   slice pins, because they carry no OCV derate and their scalar checks ignore
   the input slew (checks). Timing with the models, the block's own included,
@@ -112,7 +108,10 @@ The items below keep the block from sign-off or from a complete hand-off.
   block's boundary.
 * ``make signoff`` from a clean checkout was last run at 5a636ff
   (``clean_signoff_1``), where it gave the figures of ``bimini_cir_signoff_5``
-  again exactly. It has not yet been run on e74f64a.
+  again exactly. A clean checkout of d5bc9e6 (``clean_signoff_2``) placed
+  the top one buffer apart from the build and stopped in its ECO on a fault
+  that is now mended, so the placer does not always repeat, and no clean
+  checkout has yet rebuilt the layout of ea2b3c2.
 
 Sign-off did not check the antenna at the slice inputs, for want of
 ``ANTENNAGATEAREA`` in the slice's LEF, nor metal density at either level.

@@ -56,6 +56,8 @@ cir_slice_signoff_7      f639878  cir_slice      signoff   +0.211    0.000     +
 bimini_cir_signoff_6     f639878  bimini_cir     signoff   +0.061    0.000     -0.098     0      0           828,500
 bimini_cir_signoff_7     e74f64a  bimini_cir     signoff   +0.040    0.000     +0.049     0      0           828,301
 bimini_cir_signoff_8     e74f64a  bimini_cir     signoff   +0.040    0.000     +0.049     0      0           828,301
+clean_signoff_2          d5bc9e6  both           eco       n/a       n/a       n/a        n/a    n/a         n/a
+bimini_cir_signoff_9     ea2b3c2  bimini_cir     signoff   +0.053    0.000     +0.050     0      0           828,330
 crossing_hold_assertions 50ae291  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 lanes24_sts              08c22ba  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -24,7 +24,12 @@ bimini_cir_closure_1        f639878  Tree stage with shared delay, ECO with the 
                                      east line, sign-off ``bimini_cir_signoff_6`` (not
                                      recorded), ``make checks`` up to hold share
 bimini_cir_closure_2        e74f64a  ECO again with measured scan_clk lines, sign-off
-                                     ``bimini_cir_signoff_7`` (recorded), ``make checks``
+                                     ``bimini_cir_signoff_8`` (recorded), ``make checks``
+bimini_cir_closure_3        ea2b3c2  ECO again with the slices' checks derated for
+                                     repair, sign-off ``bimini_cir_signoff_9``
+                                     (recorded), ``make checks``
+clean_signoff_2             d5bc9e6  ``make signoff`` from a clean checkout, stopped in
+                                     the top's ECO (section 6)
 =========================== ======== ======================================================
 
 The clean checkout gave the recorded figures of ``bimini_cir_signoff_5`` again
@@ -32,13 +37,16 @@ to the last digit (setup -0.073859 ns, hold +0.016503 ns, 829,840 um2 of
 cells), SIGNOFF PASS for the slice and SIGNOFF OPEN for the top, so the flow
 of that commit rebuilds its layout from committed files alone.
 
-The ECO of ``bimini_cir_closure_2`` ran as the make stage's command, with the
-stage's environment and thread count, in a folder of its own while the
-sign-off of ``bimini_cir_closure_1`` still read the build. Its database and
-reports were then put in place and the stage's stamp written, so that make
-took it as built. The stage repeats at a fixed thread count: run again at ea4d9e6, it gave a
-byte-identical database. A clean checkout of e74f64a has not yet been taken
-through ``make signoff``.
+The ECOs of ``bimini_cir_closure_2`` and ``_3`` ran as the make stage's
+command, with the stage's environment and thread count, in a folder of their
+own while sign-off still read the build. Each database and its reports were
+then put in place and the stage's stamp written, so that make took the stage
+as built. The ECO stage gave a byte-identical database when run again at
+ea4d9e6. The top's settings file is an input of the tree and route stages
+too, so adding the derate to it made make run those stages again for
+``bimini_cir_closure_3``, and their route came out byte-identical to the one
+that the ECO had read. Section 6 shows that the placer does not always
+repeat.
 
 2 Sample FIFO read path
 -----------------------
@@ -148,14 +156,17 @@ register of ``u_slice0`` (recovery). Timed with the slice's model, the same
 path reads +0.235 ns at ``u_slice0/rst_n``. A slow model written without the
 slice's 5% derates is byte-identical to the one written with them, so
 write_timing_model leaves the derates out, and the model's recovery arc is
-0.30 ns short of the flat path. A check derate of 1.15 on the slice
-instances in the ECO's repair session was tried in a probe on
-``5_2_route.odb`` and stopped after round 0, whose slack equalled the run
-without it (-0.601 ns, -20.198 ns TNS). That shows only that no failing path
-ended in a slice before repair. In an OpenSTA session with the model, the
-same derate takes the recovery check at ``u_slice0/rst_n`` from 2.143 to
-2.464 ns and its slack from +0.235 to -0.087 ns, so it does reach the
-model's checks. Its effect on repair was not run.
+0.30 ns short of the flat path, 14% of the 2.143 ns check. In an OpenSTA
+session with the model, a check derate of 1.15 on the slice instances takes
+that check to 2.464 ns and its slack from +0.235 to -0.087 ns. The ECO now
+applies that derate to the slices' setup and recovery checks for repair
+(``ECO_BLOCK_CHECK_DERATE`` in the top's settings), while sign-off reads the
+models as they are. In ``bimini_cir_closure_3`` (commit ea2b3c2) the second
+round took ``u_slice0/rst_n`` from -0.100 ns, derated and estimated, to a
+final +0.053 ns worst setup on the extracted layout, derate included. The
+flat check then passes: setup +0.070 ns on core_clk at slow, hold +0.050 ns
+at fast. Sign-off gives SIGNOFF PASS, 30 passed, setup +0.053 ns and hold
++0.050 ns (``bimini_cir_signoff_9``, recorded).
 
 The model boundary check (``make check-model-boundary``) compares the top
 timed with the slice's model against the flat layout at every slice pin. On
@@ -191,38 +202,39 @@ used.
 7 Results
 ---------
 
-The table below compares the layout of e597322 with that of e74f64a.
+The table below compares the layout of e597322 with those of e74f64a and
+ea2b3c2.
 
-=================================== ============================ ============================
-Figure                              e597322                      e74f64a
-=================================== ============================ ============================
-Sign-off verdict, top               SIGNOFF OPEN, 29 passed      SIGNOFF PASS, 30 passed
-                                    (bimini_cir_signoff_5)       (bimini_cir_signoff_8)
-Setup, slow, func                   -0.074 ns, 3 endpoints       +0.040 ns
-Hold, fast, func                    +0.017 ns                    +0.049 ns
-Hold, fast, shift                   +0.017 ns                    +0.049 ns
-Standard-cell area                  829,840 um2                  828,301 um2
-East column against the west        0.85 ns early routed, then   within 0.05 ns (ECO rounds 1
-                                    1.06 ns late after the ECO   and 2)
-core_clk insertion, main group      4.952 ns, 2,971 offsets      4.350 ns, skew 0.685 ns,
-                                    (checks, nominal RC)         no offset (checks)
-smp_clk, host_clk insertion         2.047, 1.688 ns              2.095, 1.704 ns
-Offset record                       fail, 24 Gray pointer flops  pass, no offset
-Flat timing                         hold -0.035 ns at fast       setup -0.063 ns at slow,
-                                    (nominal RC)                 hold +0.049 ns at fast
-Hold-buffer share, top              4.77%                        4.59% (block 2.75%)
-Armed-idle power                    8.86%                        8.75% (13.971 of 159.691 mW)
-IR drop, top VDD                    0.74%                        0.87%
-=================================== ============================ ============================
+=========================== ====================== ====================== ======================
+Figure                      e597322                e74f64a                ea2b3c2
+=========================== ====================== ====================== ======================
+Sign-off verdict, top       OPEN, 29 passed        PASS, 30 passed        PASS, 30 passed
+                            (bimini_cir_signoff_5) (bimini_cir_signoff_8) (bimini_cir_signoff_9)
+Setup, slow, func           -0.074 ns              +0.040 ns              +0.053 ns
+Hold, fast, func / shift    +0.017 / +0.017 ns     +0.049 / +0.049 ns     +0.050 / +0.050 ns
+Standard-cell area          829,840 um2            828,301 um2            828,330 um2
+East column to the west     0.85 ns early routed,  within 0.05 ns         within 0.05 ns
+                            1.06 ns late after ECO
+core_clk insertion, skew    4.952 ns, 2,971        4.350 ns, 0.685 ns,    4.346 ns, 0.684 ns,
+                            offsets (nominal RC)   no offset              no offset
+Offset record               fail                   pass                   pass
+Flat setup / hold           +0.068 / -0.035 ns     -0.063 / +0.049 ns     +0.053 / +0.050 ns
+                            (nominal RC)
+Model boundary              not run                fail                   fail, 4,752 checks
+Hold-buffer share, top      4.77%                  4.59%                  4.59% (block 2.75%)
+Armed-idle power            8.86%                  8.75%                  8.75%
+IR drop, top VDD / VSS      0.74 / 0.68%           0.87 / 0.67%           0.87 / 0.68%
+=========================== ====================== ====================== ======================
 
 8 Not done
 ----------
 
-The flat reset path into ``u_slice0`` and the model boundary check stay open
-(``signoff/pending``). The slice's models need the derates folded into their
-checks, and the top's drivers into the slices need a slew bound that the
-models assume. The hand-off views were not rebuilt from this layout, and no
-clean checkout of e74f64a has been taken through ``make signoff``. The
-tree stage's fanout split counts the SRAM macros as blocks too, so the sign
-store's gate went with the slices' gates (``u_sign_gate`` kept a chain of its
-own). Its comment names only the slices.
+The model boundary check stays open (``signoff/pending``). The slice's models
+need the derates folded into their checks, and the top's drivers into the
+slices need a slew bound that the models assume. The ECO's 15% derate of the
+slices' checks is a margin for repair only: the models that the hand-off gives
+are unchanged. No clean checkout has rebuilt the layout of ea2b3c2, and the
+placer was seen not to repeat (section 6). The tree stage's fanout split
+counts the SRAM macros as blocks too, so the sign store's gate went with the
+slices' gates (``u_sign_gate`` kept a chain of its own). Its comment names
+only the slices.

@@ -9,11 +9,12 @@ Offsets, hold buffers and idle power on the final layouts
 1 Inputs
 --------
 
-Every figure below was read from the final databases of the top of e74f64a
-and the slice of 3412b06, the layouts that ``bimini_cir_signoff_8`` and
+Every figure below was read from the final databases of the top of ea2b3c2
+and the slice of 3412b06, the layouts that ``bimini_cir_signoff_9`` and
 ``cir_slice_signoff_7`` signed off. The commands were ``make checks
-CHECK_THREADS=4`` (log ``build/checks_run6.log``), ``make offset-table``, and
-the unit breakdown of idle power below.
+CHECK_THREADS=4`` (log ``build/checks_run7.log``), ``make offset-table``, and
+the unit breakdown of idle power below. The layout of e74f64a gave the same
+figures to within 0.004 ns and 0.01 mW.
 
 2 Clock offsets
 ---------------
@@ -28,12 +29,12 @@ groups are given in the table below, in ns, with the slice sinks included.
 ========= ======= ======= ======= ======= ======= =======
 Clock     Corner  Sinks   Min     Max     Mean    Skew
 ========= ======= ======= ======= ======= ======= =======
-core_clk  slow    13,992  3.665   4.350   4.052   0.685
-core_clk  fast    13,992  1.489   1.926   1.704   0.437
+core_clk  slow    13,992  3.663   4.346   4.049   0.684
+core_clk  fast    13,992  1.488   1.925   1.703   0.437
 host_clk  slow    402     1.421   1.704   1.579   0.284
-host_clk  fast    402     0.616   0.679   0.655   0.063
-smp_clk   slow    2,344   1.914   2.095   1.994   0.182
-smp_clk   fast    2,344   0.801   0.937   0.847   0.136
+host_clk  fast    402     0.616   0.679   0.656   0.063
+smp_clk   slow    2,344   1.914   2.095   1.994   0.181
+smp_clk   fast    2,344   0.801   0.938   0.847   0.136
 ========= ======= ======= ======= ======= ======= =======
 
 The check's own lines were::
@@ -54,8 +55,8 @@ four copies. The limit is under 10%.
 Level       Cells   Hold area (um2)   Standard cells (um2)    Share
 =========== ======= ================= ======================= =======
 cir_slice   280     4,572.3           303,676.1               1.51%
-bimini_cir  2,348   37,980.8          828,300.8               4.59%
-Block       3,468   56,270.0          2,043,005.3             2.75%
+bimini_cir  2,348   37,980.8          828,329.8               4.59%
+Block       3,468   56,270.0          2,043,034.4             2.75%
 =========== ======= ================= ======================= =======
 
 4 Armed-idle power
@@ -73,7 +74,7 @@ limit is 15% of the workload's power.
 Run        Window (ns of the bench)          Standard-cell power (mW)
 ========== ================================= ===============================
 idle       8,002.5 to 48,002.5               13.971
-workload   6,002.5 to 152,302.5              159.691
+workload   6,002.5 to 152,302.5              159.697
 Share                                        8.75%
 ========== ================================= ===============================
 
@@ -89,7 +90,7 @@ The units that draw most idle power are listed below, in mW.
 ================= ======= ============ ============== =======
 Unit              Clock   Sequential   Combinational  Total
 ================= ======= ============ ============== =======
-top's own cells   6.784   0.802        0.582          8.169
+top's own cells   6.785   0.802        0.582          8.169
 u_sample_fifo     1.169   2.040        0.000          3.209
 u_cmd_decoder     0.019   1.083        0.000          1.102
 u_frame_ctrl      0.000   1.011        0.000          1.011
@@ -100,7 +101,7 @@ each slice        0.001   0.002        0.002          0.004
 The check's own lines were::
 
     FIGURE standard_cell_power_idle_mw 13.971
-    FIGURE standard_cell_power_workload_mw 159.691
+    FIGURE standard_cell_power_workload_mw 159.697
     FIGURE idle_power_share_pct 8.75
     CHECK idle_power PASS
 
