@@ -55,34 +55,34 @@ first be taken through their final stage, which ``make signoff`` does. The
 block's GDS contains the four slices and the SRAMs, so the slice's own views
 serve reference and flat analysis only.
 
-The files are listed below. The last hand-off build ran on the signed-off
-layouts, the top of e74f64a and the slice of 3412b06, at commit 6d206bb with
+The files are listed below. The last hand-off build ran on the final
+layouts, the top of ea2b3c2 and the slice of 3412b06, at commit 75be8ad with
 a clean tree. Its manifest is kept as ``runs/handoff_manifest.txt``.
 
 ============================================ ============================================ ===========================
 File under ``build/handoff/``                Content                                      Last build
 ============================================ ============================================ ===========================
-``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        6d206bb
-``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     6d206bb
+``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        75be8ad
+``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     75be8ad
                                              obstructions on every routing layer
-``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            6d206bb
-``netlist/bimini_cir.v``                     Routed netlist without fill cells            6d206bb
-``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           6d206bb
+``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            75be8ad
+``netlist/bimini_cir.v``                     Routed netlist without fill cells            75be8ad
+``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           75be8ad
 ``sdc/bimini_cir.sdc``                       Functional constraints                       current
 ``sdc/bimini_cir_shift.sdc``                 Scan shift constraints                       current
-``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    6d206bb, signed-off
+``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    75be8ad, signed-off
                                                                                           layout
-``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  6d206bb, from each
+``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  75be8ad, from each
                                                                                           corner's extraction
-``netlist/cir_slice.v``                      Routed slice netlist without fill cells      6d206bb, signed-off
+``netlist/cir_slice.v``                      Routed slice netlist without fill cells      75be8ad, signed-off
                                                                                           layout
-``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             6d206bb, capacitance
+``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             75be8ad, capacitance
                                                                                           scaled as sign-off's
 ``sdc/cir_slice.sdc``                        Slice functional constraints                 current
 ``sdc/cir_slice_shift.sdc``                  Slice scan shift constraints                 current
-``offsets.txt``                              Offset record, slices included (10.1)        6d206bb
-``offset_record.txt``                        Offset record by branch, slow and fast       6d206bb
-``manifest.txt``                             Size and SHA-256 of each file, commit        6d206bb
+``offsets.txt``                              Offset record, slices included (10.1)        75be8ad
+``offset_record.txt``                        Offset record by branch, slow and fast       75be8ad
+``manifest.txt``                             Size and SHA-256 of each file, commit        75be8ad
 ============================================ ============================================ ===========================
 
 The block's SPEF holds only its own nets, and each slice instance takes the
@@ -649,7 +649,7 @@ open items are listed below.
      - The block's Liberty models are written as the slice's are, so they
        carry no OCV derate either. They have not been compared with the
        flat layout at the block's boundary.
-     - make handoff, 6d206bb
+     - make handoff, 75be8ad
    * - Full rebuild
      - ``make signoff`` from a clean checkout was last run at 5a636ff, on
        the flow of e597322, where it gave the recorded figures of

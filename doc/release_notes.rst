@@ -45,8 +45,8 @@ both levels, ``offset_record.txt``, the same record grouped by branch at slow
 and fast, and ``manifest.txt``, which gives the size and SHA-256 of every file
 and the commit that they were checked against. The slow and fast SPEF scale
 capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's
-extraction does. The last hand-off build was of the layout of e74f64a
-(``runs/handoff_manifest.txt``), not yet of ea2b3c2.
+extraction does. The last hand-off build was of the final layouts, at
+commit 75be8ad (``runs/handoff_manifest.txt``).
 
 3 Figures
 =========
