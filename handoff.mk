@@ -77,7 +77,8 @@ OFFSET_INPUTS := build/cir_slice/6_final.odb build/bimini_cir/6_final.odb \
                  build/cir_slice/6_final.v build/bimini_cir/6_final.v $(SIGNOFF_LAYOUTS) \
                  $(SLICE_SINKS_RC) $(TOP_SINKS_RC) build/cir_slice/views/cir_slice_slow.lib \
                  constraints/cir_slice.sdc constraints/bimini_cir.sdc \
-                 checks/level_session.tcl checks/clock_sinks.tcl checks/clock_tree.py checks/offset_record.py
+                 checks/level_session.tcl checks/clock_sinks.tcl checks/clock_tree.py checks/offset_record.py \
+                 checks/check_report.py
 
 build/checks/offsets.txt: $(OFFSET_INPUTS)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-offsets || { rm -f $@; exit 1; }
@@ -86,7 +87,7 @@ build/checks/offsets.txt: $(OFFSET_INPUTS)
 # The table groups the judged record by branch and adds the fast corner and
 # the paths of each group.
 OFFSET_TABLE_INPUTS := build/checks/offsets.txt $(SIGNOFF_RC) build/cir_slice/views/cir_slice_fast.lib \
-                       checks/top_session.tcl checks/offset_paths.tcl checks/offset_table.py
+                       checks/top_session.tcl checks/offset_paths.tcl checks/offset_table.py checks/check_report.py
 
 build/checks/offset_record.txt: $(OFFSET_TABLE_INPUTS)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) offset-table || { rm -f $@; exit 1; }

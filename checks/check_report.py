@@ -23,6 +23,21 @@ def need_file(path, what):
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
+def read_rows(path, width, what):
+    """The fields of every line of a table, comments and blank lines aside."""
+    need_file(path, what)
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != width:
+                cannot_run(f"{path}: unread line '{line.strip()}'")
+            rows.append(fields)
+    return rows
+
+
 def signoff_inputs(level, netlist, corner):
     """Sign-off's netlist and parasitics of one level, which must match the flow's netlist."""
     signoff = f"build/signoff/{level}"

@@ -8,7 +8,7 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_report import Verdict, cannot_run, figure, need_file
+from check_report import Verdict, cannot_run, figure, read_rows
 
 # The specification's clock tree limits, in ns
 INSERTION_LIMIT = {"core_clk": 5.1, "smp_clk": 2.7, "host_clk": 2.7}
@@ -21,17 +21,8 @@ top_table, slice_table, offset_file = sys.argv[1:4]
 
 
 def read_table(path):
-    need_file(path, "clock sink table")
-    rows = []
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            fields = line.split()
-            if len(fields) != 6:
-                cannot_run(f"{path}: unread line '{line.strip()}'")
-            clock, kind, pin, late, early, branch = fields
-            rows.append((clock, kind, pin, float(late), float(early), branch))
+    rows = [(clock, kind, pin, float(late), float(early), branch)
+            for clock, kind, pin, late, early, branch in read_rows(path, 6, "clock sink table")]
     if not rows:
         cannot_run(f"{path} lists no clock sinks")
     return rows

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_report import Verdict, cannot_run, figure, need_file
+from check_report import Verdict, figure, read_rows
 
 # The specification's largest scheduled offset, in ns
 OFFSET_LIMIT = 1.5
@@ -17,19 +17,10 @@ OFFSET_LIMIT = 1.5
 GRAY_POINTER = re.compile(r"\.u_fifo\.(g_(rd|wr)_sync\[\d+\]\.|(rd|wr)_gray\[)")
 
 record = sys.argv[1]
-need_file(record, "offset record")
 verdict = Verdict("offset_record")
 
-offsets = []
-with open(record) as handle:
-    for line in handle:
-        if line.startswith("#") or not line.strip():
-            continue
-        fields = line.split()
-        if len(fields) != 5:
-            cannot_run(f"{record}: unread line '{line.strip()}'")
-        clock, kind, offset, pin, branch = fields
-        offsets.append((clock, kind, float(offset), pin, branch))
+offsets = [(clock, kind, float(offset), pin, branch)
+           for clock, kind, offset, pin, branch in read_rows(record, 5, "offset record")]
 
 # -----------------------------------------------------------------------------
 # Limits

@@ -9,7 +9,7 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_report import cannot_run, figure, need_file, run_logged, signoff_inputs
+from check_report import cannot_run, figure, need_file, read_rows, run_logged, signoff_inputs
 
 CORNERS = ("slow", "fast")
 SLICE_CLOCK_PIN = "core_clk"
@@ -24,18 +24,8 @@ def read_sinks(top_table, slice_table):
     """Late arrival and branch of every sink by clock, slice sinks joined through their slice's clock pin."""
     tables = {}
     for path in (top_table, slice_table):
-        need_file(path, "clock sink table")
-        rows = []
-        with open(path) as handle:
-            for line in handle:
-                if line.startswith("#") or not line.strip():
-                    continue
-                fields = line.split()
-                if len(fields) != 6:
-                    cannot_run(f"{path}: unread line '{line.strip()}'")
-                clock, kind, pin, late, early, branch = fields
-                rows.append((clock, kind, pin, float(late), branch))
-        tables[path] = rows
+        tables[path] = [(clock, kind, pin, float(late), branch)
+                        for clock, kind, pin, late, early, branch in read_rows(path, 6, "clock sink table")]
 
     sinks = collections.defaultdict(dict)
     for clock, kind, pin, late, branch in tables[top_table]:
@@ -83,14 +73,8 @@ for slice_files, top_files in inputs.values():
 sinks = {"slow": read_sinks(slow_top, slow_slice), "fast": read_sinks(fast_top, fast_slice)}
 
 offset_pins = collections.defaultdict(set)
-with open(offset_file) as handle:
-    for line in handle:
-        if line.startswith("#") or not line.strip():
-            continue
-        fields = line.split()
-        if len(fields) != 5:
-            cannot_run(f"{offset_file}: unread line '{line.strip()}'")
-        offset_pins[fields[0]].add(fields[3])
+for clock, kind, offset, pin, branch in read_rows(offset_file, 5, "offset record of make check-offsets"):
+    offset_pins[clock].add(pin)
 
 for clock, pins in offset_pins.items():
     for corner in CORNERS:
