@@ -28,7 +28,7 @@ copy = @mkdir -p $(@D) && cp $< $@ && echo "handoff $@"
 # the hand-off runs no layout stage even where the flow would rebuild one.
 define level_rules
 build/$(1)/views/$(1)_slow.lib: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.spef \
-                                flow/views.tcl constraints/$(1).sdc
+                                flow/views.tcl flow/model_checks.tcl flow/model_checks.py constraints/$(1).sdc
 	$$(FLOW) LEVEL=$(1) -o build/$(1)/6_final.gds views
 
 build/$(1)/views/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
@@ -138,10 +138,14 @@ SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice \
                  $(addprefix top-,$(filter-out views,$(STAGES))) signoff-top checks
 
 # signoff exits 0 on SIGNOFF OPEN, so its last line is kept in a log beside
-# the run folder and shown again at the end.
+# the run folder and shown again at the end. SIGNOFF_ARGS adds options, such
+# as --record for a release run, which writes its figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 define signoff_run
 	@mkdir -p build/signoff
-	@{ signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(THREADS) 2>&1; echo $$? > build/signoff/$(1).status; } \
+	@{ signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1; \
+	   echo $$? > build/signoff/$(1).status; } \
 	  | tee build/signoff/$(1).log
 	@exit $$(cat build/signoff/$(1).status)
 endef

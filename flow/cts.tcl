@@ -443,9 +443,11 @@ if {[info exists ::env(CLOCK_FANOUT_LIMIT)]} {
 
   # The gates in front of the slices are grouped apart from the column's own
   # branches, so that the delay that the column's branches share can go in
-  # front of their split buffer once, below.
+  # front of their split buffer once, below. A hardened block of the level
+  # (BLOCKS) counts; an SRAM, whose master is a block in the database too, is
+  # a sink like a register and stays with the column's branches.
   proc leads_to_block {inst} {
-    if {[[$inst getMaster] isBlock]} {
+    if {[lsearch -exact $::env(BLOCKS) [[$inst getMaster] getName]] >= 0} {
       return 1
     }
     if {![clock_cell $inst]} {

@@ -80,19 +80,6 @@ sta::set_cmd_scene [sta::find_scene slow]
 
 set scenes {slow fast slow_shift fast_shift}
 
-# write_timing_model leaves the slice's own derates out of its checks, so the
-# model's recovery check at u_slice0/rst_n read 2.143 ns where the flat path
-# needs 0.30 ns more (layout of e74f64a). A level that sets
-# ECO_BLOCK_CHECK_DERATE derates the slices' setup and recovery checks by it
-# for repair, in both modes. Sign-off reads the models as they are.
-if {[info exists ::env(ECO_BLOCK_CHECK_DERATE)]} {
-  foreach scene {slow slow_shift} {
-    sta::set_cmd_scene [sta::find_scene $scene]
-    set_timing_derate -cell_check -late $::env(ECO_BLOCK_CHECK_DERATE) [get_cells -filter "ref_name == cir_slice"]
-  }
-  sta::set_cmd_scene [sta::find_scene slow]
-}
-
 # -----------------------------------------------------------------------------
 # Routing settings
 # -----------------------------------------------------------------------------

@@ -40,6 +40,23 @@ define run
 endef
 COMMON   := flow/flow.mk flow/common.tcl flow/$(LEVEL)/config.mk $(wildcard constraints/$(LEVEL)*.sdc)
 
+# The views of a level's hardened blocks are inputs of every stage of the
+# level: synthesis reads the slow model, the floorplan the abstract, and each
+# later stage the slow and fast models. A stage runs again when they change.
+# They were left out of the stamps before, and the top's placement of the
+# final layout had been made against slice models that the views stage had
+# since rewritten; a clean checkout then placed one buffer apart from it.
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(VIEWS_DIR)/$(block).lef $(VIEWS_DIR)/$(block)_slow.lib \
+                 $(VIEWS_DIR)/$(block)_fast.lib)
+COMMON   += $(BLOCK_VIEWS)
+
+# A level's timing model at a corner is write_timing_model's, or, with
+# MODEL_CHECKS, its arcs at each clock slew with the input checks that
+# flow/model_checks.tcl measured in the same session (views.tcl).
+export MODEL_CHECKS ?= 1
+model_checks = $(if $(filter 1,$(MODEL_CHECKS)),$(PYTHON_EXE) flow/model_checks.py \
+               $(RESULTS_DIR)/views/$(DESIGN)_$(1)_checks.txt $(RESULTS_DIR)/views/$(DESIGN)_$(1).lib,true)
+
 .PHONY: synth floorplan place check cts grt drt eco fill final views FORCE
 .DELETE_ON_ERROR:
 
@@ -65,11 +82,12 @@ TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 
 define stamp
 	@mkdir -p $(STAMPS) $(REPORTS_DIR) $(LOGS)
-	@{ echo "$(TOOLS) $(filter-out THREADS=%,$(MAKEOVERRIDES))"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(TOOLS) $(filter-out THREADS=% VIEW_THREADS=% SIGNOFF_ARGS=%,$(MAKEOVERRIDES))"; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(LEVEL) $(basename $(@F)): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     := flow/synth.tcl flow/abc_speed.script flow/flow.mk flow/$(LEVEL)/config.mk $(RTL_FILES)
+SYNTH_INPUTS     := flow/synth.tcl flow/abc_speed.script flow/flow.mk flow/$(LEVEL)/config.mk $(RTL_FILES) \
+                    $(BLOCK_VIEWS)
 FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl flow/$(LEVEL)/floorplan.py flow/pdn.tcl flow/$(LEVEL)/pdn.tcl
 PLACE_INPUTS     := $(COMMON) flow/place.tcl flow/resize.tcl flow/shift.tcl $(SCAN_STITCH)
 BACKEND          := $(wildcard flow/$(LEVEL)/backend.mk)
@@ -77,9 +95,10 @@ CTS_INPUTS       := $(COMMON) $(BACKEND) flow/cts.tcl
 ROUTE_INPUTS     := $(COMMON) $(BACKEND) flow/route.tcl
 ECO_INPUTS       := $(COMMON) $(BACKEND) flow/eco.tcl $(SDC_SHIFT_FILE)
 FINAL_INPUTS     := $(COMMON) $(BACKEND) flow/final.tcl $(GDS_STREAM)
-VIEWS_INPUTS     := flow/flow.mk flow/views.tcl $(SDC_FILE)
+VIEWS_INPUTS     := flow/flow.mk flow/views.tcl flow/model_checks.tcl flow/model_checks.py $(SDC_FILE) \
+                    $(BLOCK_VIEWS)
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(BLOCK_VIEWS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
 $(STAMPS)/floorplan.sha: $(RESULTS_DIR)/1_synth.v FORCE
@@ -157,12 +176,28 @@ $(RESULTS_DIR)/6_final.gds: $(STAMPS)/final.sha
 	  $(RESULTS_DIR)/6_final.def $@,6_2_gds)
 
 # One OpenROAD session to a corner, because with several corners loaded the
-# fast model takes the slow corner's clock-to-output.
+# fast model takes the slow corner's clock-to-output. The three sessions run
+# side by side with VIEW_THREADS each, since measuring the input checks takes
+# about ten minutes a corner; their results do not depend on the thread count.
+VIEW_THREADS ?= 4
+
 $(RESULTS_DIR)/views/$(DESIGN)_slow.lib: $(STAMPS)/views.sha
 	@mkdir -p $(RESULTS_DIR)/views
-	$(call run,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,7_views_fast)
-	$(call run,VIEW_CORNER=typ $(OPENROAD) flow/views.tcl,7_views_typ)
-	$(call run,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,7_views_slow)
+	@echo "$(LEVEL) 7_views_fast, 7_views_typ, 7_views_slow"
+	@pids=""; \
+	for corner in fast typ slow; do \
+	  VIEW_CORNER=$$corner THREADS=$(VIEW_THREADS) openroad -threads $(VIEW_THREADS) -no_init -exit \
+	    flow/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 & pids="$$pids $$corner:$$!"; \
+	done; \
+	failed=""; \
+	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
+	for corner in $$failed; do \
+	  tail -25 $(LOGS)/7_views_$$corner.log; echo "$(LEVEL) 7_views_$$corner failed, log $(LOGS)/7_views_$$corner.log"; \
+	done; \
+	test -z "$$failed"
+	$(call run,$(call model_checks,fast),7_views_fast_checks)
+	$(call run,$(call model_checks,typ),7_views_typ_checks)
+	$(call run,$(call model_checks,slow),7_views_slow_checks)
 
 # The check always runs, since it judges the database and the settings as they stand.
 check: $(RESULTS_DIR)/3_place.odb

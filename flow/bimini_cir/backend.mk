@@ -117,11 +117,6 @@ export DRT_END_ITERATION = 30
 export ECO_REPAIR = 1
 export ECO_ROUNDS = 2
 
-# The slice's models carry no derate in their checks, and their recovery check
-# at u_slice0/rst_n read 0.30 ns short of the flat path (14% of its 2.143 ns).
-# Repair derates the slices' setup and recovery checks by 15% to see it.
-export ECO_BLOCK_CHECK_DERATE = 1.15
-
 # -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------

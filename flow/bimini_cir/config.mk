@@ -66,6 +66,11 @@ endif
 
 build/bimini_cir/1_synth.v: $(VIEWS_DIR)/cir_slice_slow.lib
 
+# The slow model's rule writes the abstract and the other models too, which
+# the stages' stamps also read.
+$(VIEWS_DIR)/cir_slice.lef $(VIEWS_DIR)/cir_slice_fast.lib: $(VIEWS_DIR)/cir_slice_slow.lib
+	@test -f $@ || { echo "bimini_cir: $@ is missing beside $<"; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
