@@ -28,7 +28,7 @@ TCL_CHECK := openroad -no_splash -no_init -exit -threads $(CHECK_THREADS)
 
 export CHECK_THREADS
 
-CHECK_NAMES := scan reset flat-timing model-boundary utilization channels clock-tree offsets \
+CHECK_NAMES := scan reset flat-timing model-boundary block-model utilization channels clock-tree offsets \
                hold-share idle-power ir-drop topmetal2 clock-slew
 
 # The scan flush reads the final netlists, or writes them from an earlier
@@ -159,6 +159,15 @@ check-flat-timing:
 check-model-boundary:
 	$(call check_run,python3 checks/model_boundary.py $(SLICE_NETLIST) $(TOP_NETLIST) $(VIEWS) \
 	  $(CHECKS_OUT),model-boundary)
+
+# The block's own timing model against the flat netlists, port by port, in
+# functional mode. The block's views stage writes the models first where they
+# are missing or out of date (handoff.mk).
+BLOCK_VIEWS_DIR ?= build/bimini_cir/views
+
+check-block-model: $(BLOCK_VIEWS_DIR)/bimini_cir_slow.lib
+	$(call check_run,python3 checks/block_model.py $(SLICE_NETLIST) $(TOP_NETLIST) $(BLOCK_VIEWS_DIR) \
+	  $(VIEWS) $(CHECKS_OUT),block-model)
 
 # -----------------------------------------------------------------------------
 # All checks

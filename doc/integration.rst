@@ -496,18 +496,43 @@ slow and 0.88 at fast.
 
 Each timing model is written in an OpenROAD session that holds its own corner
 only, because with several corners loaded the fast model took the slow
-corner's clock-to-output. The session extracts the routed level again with
-the kit's nominal rules, scales capacitance as sign-off does, and writes the
-model from a copy of the level's functional constraints without
-``set_driving_cell``, so the chip's own drivers apply in full. The copy keeps
-the derates, but ``write_timing_model`` leaves them out, and the slice's slow
-model is byte-identical with and without them. The models therefore carry no
-OCV derate. Their scalar setup and hold checks also ignore the slew that
-arrives at the input. The block's models are written the same way, with each
-slice taken from the slice's own model of the same corner. Section 11 gives
-what this costs at the slice pins. No hand-off model has been built this way
-yet. The last hand-off models (17a40b5) were written from the nominal
-extraction at every corner.
+corner's clock-to-output (``flow/views.tcl``). The session extracts the
+routed level again with the kit's nominal rules and scales capacitance as
+sign-off does. It reads a copy of the level's functional constraints without
+``set_driving_cell`` and ``set_load``, which ``write_timing_model`` would
+count into every arc of the port (0.014 ns on the slice's outputs at slow for
+the 10 fF load), and without port delays and path exceptions, which are the
+level's own view of its surroundings: the chip's constraints give their own.
+The derates stay.
+
+``write_timing_model`` leaves the derates out (the slice's slow model was
+byte-identical with and without them) and writes each input's check as one
+value, at an ideal input edge. The models are therefore built in two steps
+(``flow/model_checks.tcl``, ``flow/model_checks.py``):
+
+- Each input's setup and hold check against each clock is measured in the
+  same session, with the derates: the input arrives at time 0 of the clock,
+  setup is the period less the worst setup slack of the paths from the input
+  to that clock's registers, and hold is the negated worst hold slack. The
+  clock's uncertainty is set to zero for this, since the chip adds its own.
+  The checks are tables over the input's slew (0.01 to 2.00 ns, ten points)
+  and the clock's slew at the clock pin (0.03, 0.12 and 0.30 ns).
+- The clock-to-output arcs are ``write_timing_model``'s, written at each of
+  the three clock slews and joined into tables over the clock's slew and the
+  load. They carry no derate, since the chip's derates apply to them. Each
+  output has a second arc from the same clock, earlier by the difference
+  between the latest and the earliest arrival at that output (under 0.001 ns
+  on the slice), so that the chip's hold checks take the earliest.
+
+The block's models are written the same way, with each slice taken from the
+slice's own model of the same corner. The project's model boundary check
+(``make check-model-boundary``) times the top both with the slice's models
+and flat, and compares the slack at every slice pin; section 11 gives its
+result. A path through a slice pin that the chip bounds with ``set_max_delay
+-ignore_clock_latency`` cannot be timed through a model, whose check carries
+the slice's own clock latency: at the top these are the functional-mode
+paths from the ``scan_in`` ports into ``u_slice0`` and from ``u_slice3`` to
+the ``scan_out`` ports, which the check lists and does not compare.
 
 The hand-off SPEF comes from a separate extraction with the kit's nominal
 rules (``scripts/handoff_spef.tcl``). Its slow and fast files scale

@@ -1,0 +1,61 @@
+# =============================================================================
+# block_model.tcl : slack at the block's ports, block model or flat
+# =============================================================================
+
+# CHECK_SESSION is model for the block's own timing model in a wrapper of its
+# ports, or flat for both levels' netlists linked, each with its parasitics.
+
+set corner $::env(CHECK_CORNER)
+
+if {$::env(CHECK_SESSION) eq "model"} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set cells(slow) sg13g2_stdcell_slow_1p08V_125C
+  set cells(fast) sg13g2_stdcell_fast_1p32V_m40C
+  # The standard cells serve the constraints' driving cell.
+  read_liberty $platform/lib/$cells($corner).lib
+  read_liberty $::env(CHECK_BLOCK_MODEL)
+  read_verilog $::env(CHECK_WRAPPER)
+  link_design block_boundary
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  set ::env(CHECK_SESSION) flat
+  source [file dirname [info script]]/top_session.tcl
+}
+
+# -----------------------------------------------------------------------------
+# Worst slack from every input and to every output
+# -----------------------------------------------------------------------------
+
+proc slack_text {slack} {
+  return [expr {$slack eq "INF" ? "none" : [format %.4f $slack]}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  set direction [get_property $port direction]
+  set side_option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set worst(max) INF
+  set worst(min) INF
+  set kind(max) check
+  set kind(min) check
+  foreach end [find_timing_paths $side_option $port -path_delay min_max -group_path_count 1] {
+    set side [$end min_max]
+    set slack [expr {[$end slack] * 1e9}]
+    if {$worst($side) eq "INF" || $slack < $worst($side)} {
+      set worst($side) $slack
+      set kind($side) [expr {[$end is_path_delay] ? "path_delay" : "check"}]
+    }
+  }
+  puts [format "PORT %s %s %s %s %s %s" $name $direction [slack_text $worst(max)] [slack_text $worst(min)] \
+      $kind(max) $kind(min)]
+}
