@@ -3,16 +3,6 @@
 # =============================================================================
 #
 # Usage: block_model.py SLICE_NETLIST TOP_NETLIST BLOCK_VIEWS SLICE_VIEWS OUTPUT
-#
-# The chip times the block with its Liberty models, so the block is timed at
-# each corner in functional mode twice on sign-off's netlists and parasitics:
-# once as its own model of that corner, in a wrapper that joins each of the
-# block's ports to a port of the same name, and once flat, with the slices'
-# netlists linked in. At every port the worst setup and hold slack of the
-# paths from an input or to an output is taken from each session. The model
-# may read at most 0.010 ns more slack than the flat netlists. The hand-off
-# models are written in functional mode, so shift mode is not compared; the
-# log says so.
 
 import os
 import re

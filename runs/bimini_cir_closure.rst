@@ -189,8 +189,11 @@ the build and the first clean checkout had 1,827::
     <      8400 |     +0.3% |     516 |     1827 |     19753
     >      8400 |     +0.3% |     516 |     1828 |     19753
 
-So the placer does not repeat exactly at a fixed thread count, and a clean
-rebuild can give another layout from the same files. In that layout the ECO's
+This record took that for a placer that does not repeat exactly at a fixed
+thread count. It was not: the build's top had been placed before f639878
+rewrote the slice's views, and the top's stages did not hash those views, so
+make never placed it again (``runs/slice_models.rst``, section 5). The clean
+checkout placed the top against the new views. In that layout the ECO's
 second round found the smp_clk scan line 0.179 ns long and stopped on the
 first swap (``STA-0124 instance type 'odb__dbInst' is not an instance``):
 the trimming procedure passed a database instance to ``replace_cell``. It
@@ -238,3 +241,14 @@ placer was seen not to repeat (section 6). The tree stage's fanout split
 counts the SRAM macros as blocks too, so the sign store's gate went with the
 slices' gates (``u_sign_gate`` kept a chain of its own). Its comment names
 only the slices.
+
+9 Afterwards
+------------
+
+The items of section 8 were taken up after this record; ``runs/slice_models.rst``
+gives the third attempt at the model boundary check (measured input checks
+with the derates, over the input's and the clock's slew), the stale slice
+views behind section 6, and the stages' new hashes. The ECO's derate of the
+slices' checks was dropped with it, and the tree stage's fanout split now
+counts only the level's hardened blocks. The rebuild from a clean checkout
+that followed is the release record (``runs/release_1_0.rst``).

@@ -91,9 +91,17 @@ Run (scratch folder)         Models and check                            Slow, p
                              ``-ignore_clock_latency``                   outputs                 4, all at scan_in
 ``mb5``                      7 x 3 grid, without ``set_load``, earlier   17; setup +0.013 ns at  stopped
                              arcs; check lists max-delay pins            spine_data
+``mb6``                      10 x 3 grid, as committed in 3c3e9da;       0; setup +0.008 ns,     0; setup +0.007 ns,
+                             check as in 98f95f7                         hold +0.004 ns          hold +0.001 ns
 ``mb_old``                   ``write_timing_model`` only, with the       2,746; setup +0.52 ns   stopped
                              check of ``mb5`` (a bad model)              in shift
 ============================ =========================================== ======================= =======================
+
+``mb6`` gives CHECK model_boundary PASS: at every compared slice pin, in
+both modes and at both corners, the model reads at most 0.008 ns more slack
+than the flat netlists, and at most 0.008 ns less. Its models are byte for
+byte those that the release run's views stage wrote from the same slice
+layout (``runs/release_1_0.rst``), whose checks tables are identical.
 
 The first row is the last ``make checks`` on the final layouts, which the
 pending row cites (4,752 misses over both corners). The worst figure of

@@ -60,6 +60,66 @@ def is_flop(inst):
 
 
 # -----------------------------------------------------------------------------
+# Slice reset beside the slices
+# -----------------------------------------------------------------------------
+
+# The slices' reset comes from a synchronizer and a test bypass gate that
+# global placement put in the east column, with the gate's other loads. The
+# release then left on the east tap's clock and crossed the die to the
+# slices' reset pins on the west edge of their column, where the slices' own
+# clock is early, and missed their recovery check by 0.47 ns (rebuild of
+# 3c3e9da). The gate and the synchronizer go beside those pins, so that the
+# tree stage puts them on the west tap, and the buffers that placement had
+# given the net are taken out, for repair to buffer it again from there.
+def buffer_tree(net, buffers):
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf"):
+            output = inst.findITerm("X").getNet()
+            buffers.append((inst, output))
+            if output is not None:
+                buffer_tree(output, buffers)
+    return buffers
+
+
+def strip_buffers(net):
+    for inst, output in buffer_tree(net, []):
+        if output is not None:
+            for iterm in list(output.getITerms()):
+                if iterm.getInst() != inst:
+                    iterm.disconnect()
+                    iterm.connect(net)
+        odb.dbInst_destroy(inst)
+        if output is not None:
+            odb.dbNet_destroy(output)
+
+
+for entry in os.environ.get("SLICE_RESET", "").split():
+    net_name, prefix = entry.split(":")
+    net = block.findNet(net_name)
+    if net is None or driver(net) is None:
+        fail(f"reset net {net_name} or its driver is missing")
+    moved = [driver(net).getInst()] + [inst for inst in block.getInsts() if inst.getName().startswith(prefix + ".")]
+    if len(moved) < 2:
+        fail(f"no cell of {prefix} in the netlist")
+    for inst in moved:
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                strip_buffers(iterm.getNet())
+
+    pins = [iterm for iterm in net.getITerms() if iterm.getInst().getMaster().isBlock()]
+    if not pins:
+        fail(f"reset net {net_name} reaches no block pin")
+    boxes = [iterm.getBBox() for iterm in pins]
+    x = min(box.xMin() for box in boxes) - int(20 * dbu)
+    y = sum((box.yMin() + box.yMax()) // 2 for box in boxes) // len(boxes)
+    for inst in moved:
+        inst.setLocation(x - inst.getMaster().getWidth(), y)
+    print(f"{net_name}: {len(moved)} cells to ({x / dbu:.2f}, {y / dbu:.2f}) beside {len(pins)} block pins, "
+          f"{len(net.getITerms())} pins on the net")
+
+
+# -----------------------------------------------------------------------------
 # Clock domains
 # -----------------------------------------------------------------------------
 

@@ -113,9 +113,12 @@ export DRT_END_ITERATION = 30
 # east column level with the west, where the extracted layout has it 0.85 ns
 # early: its 2,560 um trunk, mostly on Metal3, came to 0.48 pF in the
 # estimate and 0.28 pF extracted at slow. The estimate at global route read
-# 0.09 ns, so balancing there would not have found it either.
+# 0.09 ns, so balancing there would not have found it either. The second
+# round's trims of the east and scan_clk lines left hold misses of up to
+# 0.114 ns in shift and 0.018 ns in func on the rebuild of 3c3e9da, which a
+# third round repairs on the trimmed lines' extracted wires.
 export ECO_REPAIR = 1
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 3
 
 # -----------------------------------------------------------------------------
 # Final

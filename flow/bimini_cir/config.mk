@@ -107,6 +107,10 @@ export PLACE_REPAIR_TIMING  = 1
 
 SCAN_STITCH                 = scripts/top_stitch_scan.py
 
+# The slices' reset and the synchronizer behind it are moved beside the
+# slices' reset pins before the scan chains are stitched (top_stitch_scan.py).
+export SLICE_RESET          = core_west_reset_n:u_core_west_reset
+
 # -----------------------------------------------------------------------------
 # Check
 # -----------------------------------------------------------------------------
