@@ -14,18 +14,17 @@ SRAM macros, and three SRAM macros of its own, 15 in all. The ports, packets,
 records and reset behaviour are specified in the bimini-cir interface and
 register datasheet, and the design in the bimini-cir specification.
 
-The block is not yet signed off. Both levels give SIGNOFF PASS, the top in
-``bimini_cir_signoff_9`` on the layout of ea2b3c2 and the slice in
-``cir_slice_signoff_7``, and flat timing passes, but the project's model
-boundary check fails, and no clean checkout has yet rebuilt that layout.
+The block is not yet signed off. The top's sign-off on the layout of 3d17682
+gives SIGNOFF FAIL with 29 checks passed, because ten pins exceed their slew
+limit (``rebuild_3d17682``). The slice's sign-off gives SIGNOFF PASS with 29
+checks passed (``rebuild_3c3e9da``). Of the project's 14 checks on these
+layouts, 13 pass, and the IR check did not run (checks, 3d17682 and 3412b06).
 Section 11 lists every miss and open item.
 
-The final layout of the top is that of ea2b3c2. It differs from the layout
-of e74f64a only by the ECO's last repairs, and where this document names
-e74f64a, its clock, hold-buffer, idle power and IR figures were measured
-again on ea2b3c2 (``runs/bimini_cir_measured.rst``) and agree to within
-0.004 ns, 0.01 mW and 0.005 points, except the top's VSS drop of 0.678%
-against 0.673%.
+The final layout of the top is that of 3d17682, which places the slices'
+reset gate and its synchronizer beside the slices' reset pins. The slice is
+the one built from a clean checkout of 3c3e9da, whose layout is that of
+3412b06.
 
 Every measured figure below names the run it comes from. The runs are listed
 in the table below, and a run on a new layout replaces them.
@@ -33,15 +32,16 @@ in the table below, and a run on a new layout replaces them.
 ======================== =============================== ==============================================
 Run                      Commit                          Content
 ======================== =============================== ==============================================
-bimini_cir_signoff_9     ea2b3c2                         Sign-off of the top, SIGNOFF PASS, 30 passed,
-                                                         recorded; the final layout
-bimini_cir_signoff_8     e74f64a                         Sign-off of the top, SIGNOFF PASS, 30 passed,
-                                                         recorded before ``bimini_cir_signoff_9``
-cir_slice_signoff_7      f639878, layout of 3412b06      Sign-off of the slice, SIGNOFF PASS, 30 passed,
-                                                         on the same GDS as ``cir_slice_signoff_6``
-checks                   e74f64a (top), 3412b06 (slice)  ``make checks`` on the final layouts
-final DEF                e74f64a (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
-clean_signoff_1          5a636ff, layout of e597322      ``make signoff`` from a clean checkout
+rebuild_3d17682          3d17682                         Sign-off of the top, SIGNOFF FAIL, 29 passed,
+                                                         electrical failed, on the final layout
+rebuild_3c3e9da          3c3e9da, layout of 3412b06      Sign-off of the slice from a clean checkout,
+                                                         SIGNOFF PASS, 29 passed
+checks                   3d17682 (top), 3412b06 (slice)  ``make checks`` on the final layouts
+checks of e74f64a        e74f64a (top), 3412b06 (slice)  ``make checks`` on the layout before, for the
+                                                         figures not measured again (sections 4.2
+                                                         and 10.2)
+final DEF                3d17682 (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
+make handoff             3d17682                         Hand-off views of the final layouts
 ======================== =============================== ==============================================
 
 2 Hand-off views
@@ -56,38 +56,41 @@ block's GDS contains the four slices and the SRAMs, so the slice's own views
 serve reference and flat analysis only.
 
 The files are listed below. The last hand-off build ran on the final
-layouts, the top of ea2b3c2 and the slice of 3412b06, at commit 75be8ad with
-a clean tree. Its manifest is kept as ``runs/handoff_manifest.txt``.
+layouts, the top of 3d17682 and the slice of 3412b06, at commit 3d17682. Its
+manifest marks the tree as holding uncommitted changes, which were the
+figures that the top's sign-off had written to ``runs/signoff.csv``. The
+manifest kept as ``runs/handoff_manifest.txt`` is that of the build before,
+at 75be8ad.
 
 ============================================ ============================================ ===========================
 File under ``build/handoff/``                Content                                      Last build
 ============================================ ============================================ ===========================
-``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        75be8ad
-``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     75be8ad
+``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        3d17682
+``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     3d17682
                                              obstructions on every routing layer
-``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            75be8ad
-``netlist/bimini_cir.v``                     Routed netlist without fill cells            75be8ad
-``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           75be8ad
+``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            3d17682
+``netlist/bimini_cir.v``                     Routed netlist without fill cells            3d17682
+``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           3d17682
 ``sdc/bimini_cir.sdc``                       Functional constraints                       current
 ``sdc/bimini_cir_shift.sdc``                 Scan shift constraints                       current
-``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    75be8ad, signed-off
+``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    3d17682, signed-off
                                                                                           layout
-``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  75be8ad, from each
+``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  3d17682, from each
                                                                                           corner's extraction
-``netlist/cir_slice.v``                      Routed slice netlist without fill cells      75be8ad, signed-off
+``netlist/cir_slice.v``                      Routed slice netlist without fill cells      3d17682, signed-off
                                                                                           layout
-``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             75be8ad, capacitance
+``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             3d17682, capacitance
                                                                                           scaled as sign-off's
 ``sdc/cir_slice.sdc``                        Slice functional constraints                 current
 ``sdc/cir_slice_shift.sdc``                  Slice scan shift constraints                 current
-``offsets.txt``                              Offset record, slices included (10.1)        75be8ad
-``offset_record.txt``                        Offset record by branch, slow and fast       75be8ad
-``manifest.txt``                             Size and SHA-256 of each file, commit        75be8ad
+``offsets.txt``                              Offset record, slices included (10.1)        3d17682
+``offset_record.txt``                        Offset record by branch, slow and fast       3d17682
+``manifest.txt``                             Size and SHA-256 of each file, commit        3d17682
 ============================================ ============================================ ===========================
 
 The block's SPEF holds only its own nets, and each slice instance takes the
 slice's SPEF. Chip-level timing that reads the netlists and SPEF needs the
-offset record as well. On the layout of e74f64a the record holds no offset.
+offset record as well. On the layout of 3d17682 the record holds no offset.
 
 3 Pins
 ======
@@ -100,7 +103,7 @@ none. West and east pins are Metal3 rectangles of 0.72 um into the die by
 0.20 um at a pitch of 2.52 um. South pins are Metal2 rectangles of 0.20 um by
 0.72 um into the die at a pitch of 4.80 um. The pins are listed below in order
 from south to north, or from west to east on the south edge, with the
-positions of their centres (final DEF, e74f64a).
+positions of their centres (final DEF, 3d17682).
 
 ======= ======= ============================================== ==================
 Edge    Layer   Ports                                          Centre (um)
@@ -155,7 +158,7 @@ The slice's supply pins are 29 VDD and 29 VSS TopMetal1 stripes of 2.20 um,
 running north to south over its whole height at a pitch of 75.60 um. The
 slices are placed R0 with their west edges at x 430.56 um and their south
 edges at y 1,806.84, 1,247.40, 687.96 and 128.52 um for ``u_slice0`` to
-``u_slice3`` (final DEF, e74f64a).
+``u_slice3`` (final DEF, 3d17682).
 
 4 Power
 =======
@@ -167,7 +170,7 @@ The block's supply pins are its TopMetal2 straps, which run east to west over
 the whole core, slices included. TopMetal2 is the kit's top metal, so the chip
 grid reaches the straps at their ends on the west and east edges, where its
 own TopMetal2 lines continue them. The straps are listed below (final DEF,
-e74f64a).
+3d17682).
 
 =================================== ===============================================
 Item                                Value
@@ -190,7 +193,7 @@ pins (VDD!, VDDARRAY! and VSS!). VDDARRAY! is tied to VDD. The straps join the
 slices' TopMetal1 stripes through vias alone.
 
 No TopMetal2 line of the block is wider than 5 um (final DEF and checks,
-e74f64a). Where a chip TopMetal2 line wider than 5 um runs beside a block
+3d17682). Where a chip TopMetal2 line wider than 5 um runs beside a block
 strap for more than 50 um, the two must be kept 5 um apart (the kit's rule
 TM2.bR).
 
@@ -217,9 +220,10 @@ VSS    8.07 mV, 0.673%         2.54 mV, 0.212%         10.61 mV, 0.885%        2
 The sum takes each level's worst point, which need not lie over the other's,
 so the block's drop is at most this figure. The top's grid carried about
 183 mW in that session, of which 36.45 mW is the top's own and 36.51 to
-36.63 mW each slice's (checks, e74f64a). Sign-off's own IR check feeds the
-whole length of every strap and reads lower, 0.169% (2.03 mV) on the worse
-rail of the top (bimini_cir_signoff_8).
+36.63 mW each slice's (checks, e74f64a). The check did not run on the layout
+of 3d17682 (section 11), so these figures are those of e74f64a. Sign-off's
+own IR check feeds the whole length of every strap and reads lower, 0.179%
+(2.15 mV) on the worse rail of the top, VSS (``rebuild_3d17682``).
 
 5 Clocks
 ========
@@ -251,19 +255,19 @@ clock's main group, the 0.8 ns window of late arrival at the slow corner that
 holds most of its sinks, and every sink outside it is a scheduled offset from
 the group's mean. Insertion is the latest arrival at slow, which must stay
 within 5.1 ns for core_clk and 2.7 ns for smp_clk and host_clk. The main
-groups at slow and fast are listed below (checks and offset table, e74f64a and
+groups at slow and fast are listed below (checks and offset table, 3d17682 and
 3412b06).
 
 =========== ====== ======== ========== ========== ========== ============
 Clock       Corner Sinks    Earliest   Latest     Mean       Skew
                                                              (limit 0.8)
 =========== ====== ======== ========== ========== ========== ============
-core_clk    slow   13,992   3.665 ns   4.350 ns   4.052 ns   0.685 ns
-core_clk    fast   13,992   1.489 ns   1.926 ns   1.704 ns   0.437 ns
-smp_clk     slow   2,344    1.914 ns   2.095 ns   1.994 ns   0.182 ns
-smp_clk     fast   2,344    0.801 ns   0.937 ns   0.847 ns   0.136 ns
-host_clk    slow   402      1.421 ns   1.704 ns   1.579 ns   0.284 ns
-host_clk    fast   402      0.616 ns   0.679 ns   0.655 ns   0.063 ns
+core_clk    slow   13,992   3.777 ns   4.361 ns   4.066 ns   0.584 ns
+core_clk    fast   13,992   1.525 ns   1.871 ns   1.708 ns   0.346 ns
+smp_clk     slow   2,344    2.006 ns   2.299 ns   2.090 ns   0.293 ns
+smp_clk     fast   2,344    0.816 ns   0.990 ns   0.869 ns   0.173 ns
+host_clk    slow   402      1.493 ns   1.700 ns   1.616 ns   0.207 ns
+host_clk    fast   402      0.642 ns   0.690 ns   0.671 ns   0.048 ns
 =========== ====== ======== ========== ========== ========== ============
 
 Every sink lies in its clock's main group, so no offset is scheduled, and the
@@ -286,8 +290,9 @@ and scan_clk as well.
 
 Sign-off holds the port registers of every clock, scan_clk in shift
 included, to the clock's mean arrival at every corner, within 0.5 ns for the
-functional clocks and 1.2 ns for scan_clk. The farthest stands 0.188 ns from
-its mean (bimini_cir_signoff_8).
+functional clocks and 1.2 ns for scan_clk. The farthest stands 0.167 ns from
+its mean, a scan_clk port register at fast, and the farthest of a functional
+clock 0.116 ns, a host_clk port register at slow (``rebuild_3d17682``).
 
 The chip's clock tree should therefore take each block clock pin as a sink
 with the latency of the block's timing model, and balance the capture front
@@ -347,7 +352,7 @@ take ``test_mode``. The muxes are plain mux cells, because ``test_mode`` is
 static within a mode, so ``test_mode`` must change only while the clocks that
 it switches are stopped, to avoid a clock glitch.
 
-Every flop is on a chain. The chains are listed below (checks, e74f64a and
+Every flop is on a chain. The chains are listed below (checks, 3d17682 and
 3412b06, which shifted a pattern through every chain).
 
 ========= ======================= ============================================== =============
@@ -429,8 +434,8 @@ host_clk                                                        within the 7.14 
 ==================================================== ========== ===================================================
 
 No crossing joins smp_clk and host_clk directly (specification, section
-5.2). The functional and shift files hold 20 exceptions, which cover 1,382
-endpoints (bimini_cir_signoff_8). The flow also reads the
+5.2). The functional and shift files hold 20 exceptions, which cover 1,390
+endpoints (``rebuild_3d17682``). The flow also reads the
 file with ``FLOW_SCAN_FREE`` set, which frees ``scan_en`` for buffering and
 bounds it to 35 ns. Sign-off and the chip read the file without it.
 
@@ -538,8 +543,7 @@ The hand-off SPEF comes from a separate extraction with the kit's nominal
 rules (``scripts/handoff_spef.tcl``). Its slow and fast files scale
 capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's own
 extraction does, so the chip times the block on the parasitics that it was
-signed off with. The last hand-off SPEF (17a40b5) was written before this
-and scaled resistance as well.
+signed off with. The hand-off build of 3d17682 wrote its SPEF this way.
 
 10 Measured results
 ===================
@@ -553,7 +557,7 @@ each, with the clock, the kind of sink, the offset in ns from the group's mean
 to the pin. Its table (``offset_record.txt``, from ``make offset-table``)
 groups the offsets by the tap where their branch leaves the main group, with
 each group's offset at slow and fast and the worst slack of the flat paths
-into and out of it. The figures are listed below (checks, e74f64a and
+into and out of it. The figures are listed below (checks, 3d17682 and
 3412b06).
 
 =================================== ================== ===========================================
@@ -578,22 +582,23 @@ the sustained and the armed-idle testbench runs.
 =================================== ================== ================================ ==================================
 Figure                              Limit              Measured                         Source
 =================================== ================== ================================ ==================================
-Hold buffers, top                   under 10%          4.59%, 2,348 buffers,            checks, e74f64a
-                                                       37,980.8 of 828,300.8 um2
+Hold buffers, top                   under 10%          4.63%, 2,399 buffers,            checks, 3d17682
+                                                       38,323.8 of 828,505.8 um2
 Hold buffers, slice                 under 10%          1.51%, 280 buffers,              checks, 3412b06
                                                        4,572.3 of 303,676.1 um2
-Hold buffers, block                 under 10%          2.75%, 56,270.0 of               checks, e74f64a and 3412b06
-                                                       2,043,005.3 um2
-Armed-idle standard-cell power      15% of full load   8.75%, 13.971 of 159.691 mW      checks, e74f64a and 3412b06
-Block power, sustained workload     none               169.5 mW, of which 135.4 mW      bimini_cir_signoff_8
+Hold buffers, block                 under 10%          2.77%, 56,612.9 of               checks, 3d17682 and 3412b06
+                                                       2,043,210.4 um2
+Armed-idle standard-cell power      15% of full load   8.74%, 13.960 of 159.669 mW      checks, 3d17682 and 3412b06
+Block power, sustained workload     none               169.5 mW, of which 135.4 mW      rebuild_3d17682
                                                        in macros
-Slice power, sustained workload     none               33.26 mW                         cir_slice_signoff_7
+Slice power, sustained workload     none               33.26 mW                         rebuild_3c3e9da
 =================================== ================== ================================ ==================================
 
-Clock power makes up 7.996 mW of the 13.971 mW drawn while armed. The armed
-and sustained standard-cell power of each unit are listed below
-(``scripts/idle_power_units.py`` on the final netlists of e74f64a and
-3412b06, typical corner).
+The power of each unit was measured on the final netlists of e74f64a and
+3412b06 and not again on 3d17682. There clock power made up 7.996 mW of the
+13.971 mW drawn while armed. The armed and sustained standard-cell power of
+each unit are listed below (``scripts/idle_power_units.py`` on the netlists
+of e74f64a and 3412b06, typical corner).
 
 ====================================== ============ ============ ====================
 Unit                                   Armed idle   Clock, idle  Sustained workload
@@ -625,27 +630,28 @@ rest on the SRAMs' -55 C view and are estimates.
 =============================== ====================== ===================================
 Check                           Slack                  Source
 =============================== ====================== ===================================
-Top setup, func, slow           +0.053 ns              bimini_cir_signoff_9
-Top hold, func, slow / fast     +0.185 / +0.050 ns     bimini_cir_signoff_9
-Top setup, shift, slow          +1.056 ns              bimini_cir_signoff_9
-Top hold, shift, slow / fast    +0.185 / +0.050 ns     bimini_cir_signoff_9
-Slice setup, func, slow         +0.211 ns              cir_slice_signoff_7
-Slice hold, worst corner        +0.067 ns              cir_slice_signoff_7
-Flat setup, func, slow          +0.070 ns (core_clk),  checks, ea2b3c2 and 3412b06
-                                +0.053 ns (host_clk),
-                                +1.175 ns (smp_clk)
-Flat setup, shift, slow         +1.056 ns              checks, ea2b3c2 and 3412b06
-Flat hold, func and shift, slow +0.185 ns              checks, ea2b3c2 and 3412b06
-Flat hold, func and shift, fast +0.050 ns              checks, ea2b3c2 and 3412b06
+Top setup, func, slow           +0.037 ns              rebuild_3d17682
+Top hold, func, slow / fast     +0.240 / +0.067 ns     rebuild_3d17682
+Top setup, shift, slow          +0.687 ns              rebuild_3d17682
+Top hold, shift, slow / fast    +0.102 / +0.067 ns     rebuild_3d17682
+Slice setup, func, slow         +0.211 ns              rebuild_3c3e9da
+Slice hold, worst corner        +0.067 ns              rebuild_3c3e9da
+Flat setup, func, slow          +0.037 ns (core_clk),  checks, 3d17682 and 3412b06
+                                +0.122 ns (host_clk),
+                                +1.164 ns (smp_clk)
+Flat setup, shift, slow         +0.687 ns              checks, 3d17682 and 3412b06
+Flat hold, func / shift, slow   +0.240 / +0.102 ns     checks, 3d17682 and 3412b06
+Flat hold, func / shift, fast   +0.067 / +0.067 ns     checks, 3d17682 and 3412b06
 =============================== ====================== ===================================
 
-The top's worst setup path runs from entry 4 of the result FIFO to
-``res_tdata[39]_reg``, and its worst hold path at fast ends at ``A_DIN[50]``
-of the result buffer's SRAM. The ECO derates the slices' setup and recovery
-checks by 15% for its repair, because the slice's models leave the slice's
-own derates out. On the layout of e74f64a, repaired without that derate, the
-flat check missed setup by 0.063 ns on the release of the core reset into
-``u_slice0``, which sign-off read at +0.235 ns through the model.
+The top's worst setup path runs from ``u_frame_ctrl.tap_read[0]_reg`` to
+``u_pulse_check.scaled_i[6]_reg``, and its worst functional hold path at fast
+ends at ``A_MEN`` of the first SRAM of the STS store. The worst recovery check at slow
+holds +0.744 ns, on the release of the west column's core reset
+(``rebuild_3d17682``). Sign-off times the slices through their Liberty models
+(section 9), and the ECO no longer derates the slices' checks. The flat
+check, which links both netlists, gives the same worst slacks as sign-off in
+both modes at slow and at fast.
 
 11 Known misses and open items
 ==============================
@@ -660,43 +666,56 @@ open items are listed below.
    * - Item
      - State
      - Source
+   * - Slew
+     - Sign-off's electrical check finds ten pins over the slew limit at
+       slow and nine at typical, in both modes. Nine are on one net, where
+       an ``sg13g2_inv_1`` (``_30651_``) drives the ``test_mode`` input of
+       the eight reset gates behind the reset synchronizers. The worst is
+       ``_30653_/B``, the west column's core reset gate, at 5.365 ns
+       against 2.507 ns at slow and 3.230 ns at typical. The tenth is
+       ``A_DIN[51]`` of the result buffer's SRAM at slow, at 0.621 ns
+       against 0.595 ns. The fast corner has no pin over. This miss is not
+       in ``signoff/pending``, so sign-off fails.
+     - rebuild_3d17682
+   * - Supply drop
+     - The project's IR check did not run on the layout of 3d17682. It
+       stopped with CANNOT RUN, because the workload's activity
+       (``build/checks/power/workload.saif``) had not yet been written by
+       the idle power check when it started. A check that cannot run
+       fails. Section 4.2 gives the figures of e74f64a.
+     - checks, 3d17682 and 3412b06
    * - Model boundary
-     - The slice's Liberty models read more slack than the flat layout, by
-       more than the check's 0.010 ns, in 4,752 pin checks (layout of ea2b3c2). Setup at slow is
-       optimistic at 1,152 of 1,156 slice pins in func and at all 1,152 in
-       shift, by up to 0.524 ns in shift and 1.927 ns at
-       ``u_slice0/scan_in[0]``, which func bounds without a clock relation.
-       Hold is optimistic at 218 of 1,148 pins at slow, by up to 0.114 ns,
-       and at 198 at fast, by up to 0.052 ns. The models carry no OCV
-       derate, and their scalar checks ignore the input slew. Pending.
-     - checks, e74f64a and 3412b06
-   * - Hand-off views
-     - The block's Liberty models are written as the slice's are, so they
-       carry no OCV derate either. They have not been compared with the
-       flat layout at the block's boundary.
-     - make handoff, 75be8ad
+     - Passes. At every compared slice pin, in both modes at slow and fast
+       (1,148 pins in func, 1,152 in shift), the slice's Liberty models
+       read at most 0.008 ns more slack than the flat layout and at most
+       0.008 ns less, within the check's 0.010 ns. The eight ``scan_in``
+       pins of ``u_slice0`` and ``scan_out`` pins of ``u_slice3``, which
+       func bounds by a maximum delay, are listed and not compared (section
+       9). The row in ``signoff/pending`` was written before this run.
+     - checks, 3d17682 and 3412b06
+   * - Block model
+     - Passes. At the block's 232 compared ports, at slow and fast in
+       functional mode, the block's Liberty models read at most 0.001 ns
+       more slack than the flat netlists and at most 0.002 ns less. The 19
+       ports that the constraints bound by a maximum delay (the three
+       resets, ``scan_in`` and ``scan_out``) are listed and not compared,
+       and shift mode is not compared, since the models are written in
+       functional mode.
+     - checks, 3d17682 and 3412b06
    * - Full rebuild
-     - ``make signoff`` from a clean checkout was last run at 5a636ff, on
-       the flow of e597322, where it gave the recorded figures of
-       ``bimini_cir_signoff_5`` again to the last digit. A clean checkout
-       of d5bc9e6 placed the top one buffer apart from the build and
-       stopped in its ECO on a fault that is now mended. No clean checkout
-       has yet rebuilt the layout of ea2b3c2, whose stages were run one by
-       one.
-     - clean_signoff_1, 5a636ff; clean_signoff_2, d5bc9e6
+     - The slice was rebuilt from a clean checkout of 3c3e9da with the
+       layout of 3412b06 (``rebuild_3c3e9da``), and the top's layout was
+       rebuilt at 3d17682 (``rebuild_3d17682``). No single ``make signoff``
+       from a clean checkout has yet given SIGNOFF PASS at both levels with
+       every check passing.
+     - rebuild_3c3e9da, rebuild_3d17682
 
-The model boundary item bears on every timing run that takes the slices from
-their models, and on the block's own models, which are written the same way
-and take each slice from its model. Such a run can pass paths that fail on
-the layout, as the reset release of the first item shows. Chip timing of the
-block should therefore run flat, on the netlists and SPEF of both levels.
-Where it uses the models, it must add margin at the slice inputs, and at the
-block inputs whose paths end in a slice, of at least the optimism that the
-check reports for that pin (``build/checks/model_boundary_slow.txt`` and
-``model_boundary_fast.txt``).
+Both model checks pass on this layout, so chip timing can take the slices
+and the block from their Liberty models, within the checks' 0.010 ns. Neither
+check covers the paths that the constraints bound by a maximum delay (section
+9).
 
 Two checks were not made. Sign-off did not check the antenna at the slice
 inputs at the top, for want of ``ANTENNAGATEAREA`` in the slice's LEF, and
 the flow puts a diode beside every slice input. Sign-off's DRC did not check
-metal density at either level (``bimini_cir_signoff_8``,
-``cir_slice_signoff_7``).
+metal density at either level (``rebuild_3d17682``, ``rebuild_3c3e9da``).
