@@ -17,8 +17,8 @@ register datasheet, and the design in the bimini-cir specification.
 The block is not yet signed off. The top's sign-off on the layout of 3d17682
 gives SIGNOFF FAIL with 29 checks passed, because ten pins exceed their slew
 limit (``rebuild_3d17682``). The slice's sign-off gives SIGNOFF PASS with 29
-checks passed (``rebuild_3c3e9da``). Of the project's 14 checks on these
-layouts, 13 pass, and the IR check did not run (checks, 3d17682 and 3412b06).
+checks passed (``rebuild_3c3e9da``). All 14 of the project's checks pass on
+these layouts (checks, 3d17682 and 3412b06).
 Section 11 lists every miss and open item.
 
 The final layout of the top is that of 3d17682, which places the slices'
@@ -38,8 +38,7 @@ rebuild_3c3e9da          3c3e9da, layout of 3412b06      Sign-off of the slice f
                                                          SIGNOFF PASS, 29 passed
 checks                   3d17682 (top), 3412b06 (slice)  ``make checks`` on the final layouts
 checks of e74f64a        e74f64a (top), 3412b06 (slice)  ``make checks`` on the layout before, for the
-                                                         figures not measured again (sections 4.2
-                                                         and 10.2)
+                                                         unit power not measured again (section 10.2)
 final DEF                3d17682 (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
 make handoff             3d17682                         Hand-off views of the final layouts
 ======================== =============================== ==============================================
@@ -59,8 +58,7 @@ The files are listed below. The last hand-off build ran on the final
 layouts, the top of 3d17682 and the slice of 3412b06, at commit 3d17682. Its
 manifest marks the tree as holding uncommitted changes, which were the
 figures that the top's sign-off had written to ``runs/signoff.csv``. The
-manifest kept as ``runs/handoff_manifest.txt`` is that of the build before,
-at 75be8ad.
+manifest is kept as ``runs/handoff_manifest.txt``.
 
 ============================================ ============================================ ===========================
 File under ``build/handoff/``                Content                                      Last build
@@ -207,21 +205,23 @@ chip's grid up to the strap ends. The project's IR check feeds the top at the
 strap ends within 50 um of the die edge, at the typical corner (1.2 V) with
 the workload's activity, and loads each slice with the power of its own
 session. The table below gives the block's own drop and the share left to the
-chip, 3% less the sum of both levels (checks, e74f64a and 3412b06).
+chip, 3% less the sum of both levels (checks, 3d17682 and 3412b06).
 
 ====== ======================= ======================= ======================= =======================
 Rail   Top, strap ends to      Slice, worst of four,   Block, top and slice    Left to the chip
        cells and slice pins    from its pins           added
 ====== ======================= ======================= ======================= =======================
-VDD    10.40 mV, 0.867%        11.40 mV, 0.950%        21.80 mV, 1.817%        1.183%, 14.20 mV
-VSS    8.07 mV, 0.673%         2.54 mV, 0.212%         10.61 mV, 0.885%        2.115%, 25.39 mV
+VDD    10.10 mV, 0.842%        11.40 mV, 0.950%        21.50 mV, 1.792%        1.208%, 14.50 mV
+VSS    9.20 mV, 0.767%         2.54 mV, 0.212%         11.74 mV, 0.978%        2.022%, 24.26 mV
 ====== ======================= ======================= ======================= =======================
 
 The sum takes each level's worst point, which need not lie over the other's,
 so the block's drop is at most this figure. The top's grid carried about
-183 mW in that session, of which 36.45 mW is the top's own and 36.51 to
-36.63 mW each slice's (checks, e74f64a). The check did not run on the layout
-of 3d17682 (section 11), so these figures are those of e74f64a. Sign-off's
+183 mW in that session, of which 36.46 mW is the top's own and 36.51 to
+36.63 mW each slice's (checks, 3d17682). The check first stopped with CANNOT
+RUN on this layout, because it had been started beside the idle power check,
+which writes the workload's activity that it reads; it passed when run again
+on its own. Sign-off's
 own IR check feeds the whole length of every strap and reads lower, 0.179%
 (2.15 mV) on the worse rail of the top, VSS (``rebuild_3d17682``).
 
@@ -656,8 +656,8 @@ both modes at slow and at fast.
 11 Known misses and open items
 ==============================
 
-The block is not signed off. The misses in ``signoff/pending`` and the other
-open items are listed below.
+The block is not signed off. Its misses and open items are listed below, and
+``signoff/pending`` holds none of them.
 
 .. list-table::
    :header-rows: 1
@@ -675,15 +675,9 @@ open items are listed below.
        against 2.507 ns at slow and 3.230 ns at typical. The tenth is
        ``A_DIN[51]`` of the result buffer's SRAM at slow, at 0.621 ns
        against 0.595 ns. The fast corner has no pin over. This miss is not
-       in ``signoff/pending``, so sign-off fails.
+       in ``signoff/pending``, so sign-off fails. The net is constant in both
+       modes and the flow's repair did not buffer it.
      - rebuild_3d17682
-   * - Supply drop
-     - The project's IR check did not run on the layout of 3d17682. It
-       stopped with CANNOT RUN, because the workload's activity
-       (``build/checks/power/workload.saif``) had not yet been written by
-       the idle power check when it started. A check that cannot run
-       fails. Section 4.2 gives the figures of e74f64a.
-     - checks, 3d17682 and 3412b06
    * - Model boundary
      - Passes. At every compared slice pin, in both modes at slow and fast
        (1,148 pins in func, 1,152 in shift), the slice's Liberty models
@@ -691,7 +685,7 @@ open items are listed below.
        0.008 ns less, within the check's 0.010 ns. The eight ``scan_in``
        pins of ``u_slice0`` and ``scan_out`` pins of ``u_slice3``, which
        func bounds by a maximum delay, are listed and not compared (section
-       9). The row in ``signoff/pending`` was written before this run.
+       9). Its row has left ``signoff/pending``.
      - checks, 3d17682 and 3412b06
    * - Block model
      - Passes. At the block's 232 compared ports, at slow and fast in
@@ -704,8 +698,9 @@ open items are listed below.
      - checks, 3d17682 and 3412b06
    * - Full rebuild
      - The slice was rebuilt from a clean checkout of 3c3e9da with the
-       layout of 3412b06 (``rebuild_3c3e9da``), and the top's layout was
-       rebuilt at 3d17682 (``rebuild_3d17682``). No single ``make signoff``
+       layout of 3412b06 (``rebuild_3c3e9da``). The top of that checkout
+       missed the slices' reset recovery by 0.47 ns, and the top's layout
+       was rebuilt at 3d17682 in a copy of it (``rebuild_3d17682``). No single ``make signoff``
        from a clean checkout has yet given SIGNOFF PASS at both levels with
        every check passing.
      - rebuild_3c3e9da, rebuild_3d17682

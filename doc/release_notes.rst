@@ -2,12 +2,13 @@
 bimini-cir 1.0 release notes
 ============================
 
-Release 1.0 is not yet tagged, and these notes are its draft. Their figures
-come from the top's sign-off run ``bimini_cir_signoff_9`` on the layout of
-ea2b3c2, the slice's sign-off run ``cir_slice_signoff_7`` on the slice's
-layout of 3412b06, and ``make checks`` on the final databases of both. Both
-levels give SIGNOFF PASS, but the block is not signed off, and section 4
-lists what stands in the way.
+Release 1.0 is not yet cut, and these notes are its draft. Their figures
+come from the latest whole runs: the slice's sign-off in the clean checkout
+of 3c3e9da (``rebuild_3c3e9da``), the top's sign-off on the layout of
+3d17682 (``rebuild_3d17682``), and ``make checks`` and ``make handoff`` on
+those layouts. The slice gives SIGNOFF PASS and the top SIGNOFF FAIL on one
+electrical item, so the block is not signed off, and section 4 lists what
+stands in the way.
 
 1 The design
 ============
@@ -45,73 +46,75 @@ both levels, ``offset_record.txt``, the same record grouped by branch at slow
 and fast, and ``manifest.txt``, which gives the size and SHA-256 of every file
 and the commit that they were checked against. The slow and fast SPEF scale
 capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's
-extraction does. The last hand-off build was of the final layouts, at
-commit 75be8ad (``runs/handoff_manifest.txt``).
+extraction does. The last hand-off build was of the layouts of
+``rebuild_3d17682``, at commit 3d17682 (``runs/handoff_manifest.txt``). Its
+manifest marks the tree as holding uncommitted changes, which were the
+figures that the top's sign-off had written to ``runs/signoff.csv``. Each
+timing model carries input checks measured with its level's derates over the
+input's and the clock's slew, and the project's model checks find the
+slice's and the block's models within 0.010 ns of the flat layout, the block's in functional mode.
 
 3 Figures
 =========
 
 The measured figures of this draft are listed below, each with its run.
-"checks" is ``make checks`` on the final databases of ea2b3c2 (top) and
-3412b06 (slice).
+"checks" is ``make checks`` on the layouts of ``rebuild_3d17682``: the top of
+3d17682 and the slice of 3412b06.
 
 =================================== ================== ================================ ================================
 Figure                              Limit              Measured                         Run
 =================================== ================== ================================ ================================
-Top setup, func, slow               >= 0               +0.053 ns                        bimini_cir_signoff_9
-Top hold, func, slow / fast         >= 0               +0.185 / +0.050 ns               bimini_cir_signoff_9
-Top setup, shift, slow              >= 0               +1.056 ns                        bimini_cir_signoff_9
-Top hold, shift, slow / fast        >= 0               +0.185 / +0.050 ns               bimini_cir_signoff_9
-Slice setup, func, slow             >= 0               +0.211 ns                        cir_slice_signoff_7
-Slice hold, worst corner            >= 0               +0.067 ns                        cir_slice_signoff_7
-Flat setup, func, slow              >= 0               +0.053 ns                        checks
-Flat hold, func and shift, fast     >= 0               +0.050 ns                        checks
-Slice models against flat           0.010 ns           4,752 pin checks over,           checks
-                                                       setup up to +1.927 ns
-core_clk insertion                  5.1 ns             4.346 ns                         checks
-smp_clk, host_clk insertion         2.7 ns             2.095 ns, 1.704 ns               checks
-Skew, core_clk, smp_clk, host_clk   0.8 ns             0.684, 0.181, 0.284 ns           checks
+Top setup, func, slow               >= 0               +0.037 ns                        rebuild_3d17682
+Top hold, func, slow / fast         >= 0               +0.240 / +0.067 ns               rebuild_3d17682
+Top setup, shift, slow              >= 0               +0.687 ns                        rebuild_3d17682
+Top hold, shift, slow / fast        >= 0               +0.102 / +0.067 ns               rebuild_3d17682
+Top recovery / removal, func        >= 0               +0.744 / +0.218 ns               rebuild_3d17682
+Top slew                            2.507 ns           5.365 ns, ten pins over          rebuild_3d17682
+Slice setup, func, slow             >= 0               +0.211 ns                        rebuild_3c3e9da
+Slice hold, worst corner            >= 0               +0.067 ns                        rebuild_3c3e9da
+Flat setup, func, slow              >= 0               +0.037 ns                        checks
+Flat hold, func and shift, fast     >= 0               +0.067 ns                        checks
+Slice models against flat           0.010 ns           +0.008 ns at most                checks
+Block models against flat           0.010 ns           +0.001 ns at most                checks
+core_clk insertion                  5.1 ns             4.361 ns                         checks
+smp_clk, host_clk insertion         2.7 ns             2.299 ns, 1.700 ns               checks
+Skew, core_clk, smp_clk, host_clk   0.8 ns             0.584, 0.293, 0.207 ns           checks
 Scheduled offsets                   1.5 ns, recorded   none                             checks
-Hold buffers, top / slice / block   under 10%          4.59% / 1.51% / 2.75%            checks
-Armed-idle standard-cell power      15% of full load   8.75%, 13.971 of 159.697 mW      checks
-Static IR drop, top, VDD / VSS      1.5%               0.867% / 0.673%                  checks
+Hold buffers, top / slice / block   under 10%          4.63% / 1.51% / 2.77%            checks
+Armed-idle standard-cell power      15% of full load   8.74%, 13.960 of 159.669 mW      checks
+Static IR drop, top, VDD / VSS      1.5%               0.842% / 0.767%                  checks
 Static IR drop, slice, VDD / VSS    1.5%               0.950% / 0.212%                  checks
-IR left to the chip, VDD / VSS      3% less the        1.183% / 2.115%                  checks
+IR left to the chip, VDD / VSS      3% less the        1.208% / 2.022%                  checks
                                     block's drop
-Block power, sustained workload     none               169.5 mW at typical, 135.4 mW    bimini_cir_signoff_9
-                                                       in macros
-Input rate, sustained workload      100%               100%                             bimini_cir_signoff_9
 Slice utilization                   52%                51.74%                           checks
 Channels between slices             30 um              26.46 um                         checks
 TopMetal2 lines wider than 5 um     TM2.bR spacing     none                             checks
-DRC, LVS, antenna, routing          clean              clean at both levels             bimini_cir_signoff_9,
-                                                                                        cir_slice_signoff_7
+Block power, sustained workload     none               169.5 mW at typical              rebuild_3d17682
+Input rate, sustained workload      100%               100%                             rebuild_3d17682
+DRC, LVS, antenna, routing          clean              clean at both levels             rebuild_3d17682,
+                                                                                        rebuild_3c3e9da
 =================================== ================== ================================ ================================
 
 The fast-corner figures rest on the kit's SRAM view at -55 C in place of
--40 C, so they are estimates. The flat timing, model boundary and clock tree
-figures of the checks read sign-off's own netlists and parasitics.
+-40 C, so they are estimates. The flat timing, model and clock tree figures
+of the checks read sign-off's own netlists and parasitics.
 
 4 Known misses
 ==============
 
-The items below keep the block from sign-off or from a complete hand-off.
+The items below keep the block from sign-off or from a release.
 
-* The slice's Liberty models read more slack than the flat layout at most
-  slice pins, because they carry no OCV derate and their scalar checks ignore
-  the input slew (checks). Timing with the models, the block's own included,
-  needs margin at the slice inputs and at block inputs whose paths end in a
-  slice, or must run flat. The integration notes, section 11, give the
-  figures.
-* The block's own Liberty models are written as the slice's are and carry no
-  OCV derate either. They have not been compared with the flat layout at the
-  block's boundary.
-* ``make signoff`` from a clean checkout was last run at 5a636ff
-  (``clean_signoff_1``), where it gave the figures of ``bimini_cir_signoff_5``
-  again exactly. A clean checkout of d5bc9e6 (``clean_signoff_2``) placed
-  the top one buffer apart from the build and stopped in its ECO on a fault
-  that is now mended, so the placer does not always repeat, and no clean
-  checkout has yet rebuilt the layout of ea2b3c2.
+* The top's electrical check fails on the layout of 3d17682 at ten pins. The
+  inverse of ``test_mode``, which feeds the test bypass of the reset gates,
+  reaches 5.37 ns of slew at slow (limit 2.507 ns) at nine, since placement
+  moved the slices' reset gate beside the slices and the flow's repair did
+  not buffer that constant net. ``A_DIN[51]`` of the result buffer's SRAM
+  reaches 0.621 ns against the macro's 0.595 ns (``runs/rebuild_3d17682.rst``).
+* Release 1.0 needs one clean-checkout ``make signoff`` and ``make handoff``
+  of its commit. The clean rebuild of 3c3e9da missed the slices' reset
+  recovery by 0.47 ns (``runs/rebuild_3c3e9da.rst``), which the placement
+  of 3d17682 mends, and the layout of 3d17682 was built in a copy of that
+  checkout, with the slice and its views taken over.
 
 Sign-off did not check the antenna at the slice inputs, for want of
 ``ANTENNAGATEAREA`` in the slice's LEF, nor metal density at either level.
@@ -132,14 +135,18 @@ Command                         Does
                                 stage of the top through final, ``signoff run signoff/bimini_cir.toml``
                                 and ``make checks``. It stops at the first step that fails, and shows
                                 the last line of each level's sign-off from ``build/signoff/LEVEL.log``.
+                                ``SIGNOFF_ARGS=--record`` in the environment has sign-off write its
+                                figures to ``runs/signoff.csv``, as a release run must.
 ``make handoff``                The views of section 2 from the final databases of both levels, the
                                 offset record and its table, and the manifest. It builds no layout.
 ``make checks``                 The project's own checks on the final databases, again, for instance
                                 after a change to a check.
 =============================== =========================================================================
 
-Only SIGNOFF PASS at both levels, with every project check passing, signs the
-block off. ``signoff`` exits with status 0 on SIGNOFF OPEN as well, so ``make
+The layouts repeat at a fixed thread count: the flow's results were compared
+at eight threads, and the stages' hashes leave the thread count out, so a
+build must keep one count throughout. Only SIGNOFF PASS at both levels, with
+every project check passing, signs the block off. ``signoff`` exits with status 0 on SIGNOFF OPEN as well, so ``make
 signoff`` goes on past an open level and prints each level's last line at the
 end. ``make handoff-slice`` and ``make handoff-top`` build the views of one
 level without the offset record.

@@ -60,4 +60,8 @@ clean_signoff_2          d5bc9e6  both           eco       n/a       n/a       n
 bimini_cir_signoff_9     ea2b3c2  bimini_cir     signoff   +0.053    0.000     +0.050     0      0           828,330
 crossing_hold_assertions 50ae291  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 lanes24_sts              08c22ba  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+slice_models             98f95f7  cir_slice      views     n/a       n/a       n/a        n/a    n/a         n/a
+rebuild_3c3e9da          3c3e9da  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,676
+rebuild_3c3e9da          3c3e9da  bimini_cir     signoff   -0.470    -1.727    -0.114     0      0           828,662
+rebuild_3d17682          3d17682  bimini_cir     signoff   +0.037    0.000     +0.067     0      0           828,506
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -5,10 +5,10 @@
 #
 # Usage: collect_figures.py BUILD [OUTPUT]
 #
-# A missing report or check log stops the script, so that a table never
+# A missing sign-off report stops the script, and a check without a verdict
+# is listed as missing or CANNOT_RUN and makes it fail, so that a table never
 # leaves out a source unnoticed.
 
-import glob
 import json
 import os
 import re
@@ -41,15 +41,25 @@ def main():
         for name, value in sorted(figures.items()):
             rows.append((f"signoff/{level}", name, str(value)))
 
-    logs = sorted(glob.glob(f"{build}/checks/*.log"))
-    verdicts = [log for log in logs if re.search(r"^CHECK \S+ ", open(log).read(), re.M)]
-    if not verdicts:
-        fail(f"no check log with a verdict under {build}/checks")
-    for log in verdicts:
-        text = open(log).read()
-        source = f"checks/{os.path.basename(log)[:-4]}"
-        verdict = re.findall(r"^CHECK \S+ (.*)$", text, re.M)[-1]
-        rows.append((source, "verdict", verdict.replace(" ", "_")))
+    # The checks of make checks, each with its own log. A log that is missing
+    # or holds no verdict is listed as such, and the script then fails.
+    makefile = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks", "checks.mk")).read()
+    names = re.search(r"^CHECK_NAMES :=((?:.*\\\n)*.*)$", makefile, re.M)
+    if names is None:
+        fail("no CHECK_NAMES in checks/checks.mk")
+    missing = []
+    for name in names.group(1).replace("\\", " ").split():
+        log = f"{build}/checks/{name}.log"
+        source = f"checks/{name}"
+        text = open(log).read() if os.path.isfile(log) else ""
+        verdicts = re.findall(r"^CHECK \S+ (.*)$", text, re.M)
+        if not verdicts:
+            cannot = re.findall(r"^CANNOT RUN (.*)$", text, re.M)
+            rows.append((source, "verdict", "CANNOT_RUN" if cannot else "missing"))
+            missing.append(name)
+            continue
+        for verdict in verdicts:
+            rows.append((source, "verdict", verdict.replace(" ", "_")))
         for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M):
             rows.append((source, name, value))
 
@@ -61,6 +71,8 @@ def main():
             handle.write(text)
     else:
         sys.stdout.write(text)
+    if missing:
+        fail(f"no verdict from {', '.join(missing)}")
 
 
 if __name__ == "__main__":
