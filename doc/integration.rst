@@ -657,7 +657,7 @@ both modes at slow and at fast.
 ==============================
 
 The block is not signed off. Its misses and open items are listed below, and
-``signoff/pending`` holds none of them.
+``signoff/pending`` holds the slew miss.
 
 .. list-table::
    :header-rows: 1
@@ -674,8 +674,9 @@ The block is not signed off. Its misses and open items are listed below, and
        ``_30653_/B``, the west column's core reset gate, at 5.365 ns
        against 2.507 ns at slow and 3.230 ns at typical. The tenth is
        ``A_DIN[51]`` of the result buffer's SRAM at slow, at 0.621 ns
-       against 0.595 ns. The fast corner has no pin over. This miss is not
-       in ``signoff/pending``, so sign-off fails. The net is constant in both
+       against 0.595 ns. The fast corner has no pin over. Sign-off of that
+       layout failed on it; the miss has since been listed in
+       ``signoff/pending``, so a new run of the same layout reads OPEN. The net is constant in both
        modes and the flow's repair did not buffer it.
      - rebuild_3d17682
    * - Model boundary
