@@ -28,9 +28,7 @@ if {$::env(CHECK_SESSION) eq "model"} {
 # Worst slack from every input and to every output
 # -----------------------------------------------------------------------------
 
-proc slack_text {slack} {
-  return [expr {$slack eq "INF" ? "none" : [format %.4f $slack]}]
-}
+source [file dirname [info script]]/worst_slacks.tcl
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -42,20 +40,6 @@ foreach clock [all_clocks] {
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
-  set direction [get_property $port direction]
-  set side_option [expr {$direction eq "input" ? "-from" : "-to"}]
-  set worst(max) INF
-  set worst(min) INF
-  set kind(max) check
-  set kind(min) check
-  foreach end [find_timing_paths $side_option $port -path_delay min_max -group_path_count 1] {
-    set side [$end min_max]
-    set slack [expr {[$end slack] * 1e9}]
-    if {$worst($side) eq "INF" || $slack < $worst($side)} {
-      set worst($side) $slack
-      set kind($side) [expr {[$end is_path_delay] ? "path_delay" : "check"}]
-    }
-  }
-  puts [format "PORT %s %s %s %s %s %s" $name $direction [slack_text $worst(max)] [slack_text $worst(min)] \
-      $kind(max) $kind(min)]
+  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  print_worst_slacks PORT $port $name $option
 }
