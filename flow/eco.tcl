@@ -152,6 +152,40 @@ proc violation_count {} {
   return $count
 }
 
+# Load pins over their slew limit behind a hold delay cell, read from the
+# electrical report that violation_count wrote on the extracted layout. A
+# violator that names no pin of the database stops the stage.
+proc delay_cell_slew_loads {} {
+  set block [ord::get_db_block]
+  set channel [open $::reports/eco_electrical.rpt]
+  set lines [split [read $channel] \n]
+  close $channel
+  set loads {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {$section ne "slew" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set cut [string last / $name]
+    if {$cut < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "delay_cell_slew_loads: no instance for the slew violator $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "delay_cell_slew_loads: no pin for the slew violator $name"
+    }
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match sg13g2_dlygate* [[[$source getInst] getMaster] getName]]} continue
+    lappend loads $name $iterm
+  }
+  return $loads
+}
+
 # A port under case analysis is skipped by buffer_ports and repair_design.
 # Its loads are split into groups of at most eight, each within one column
 # and a band of height, and every group gets a buffer at its centre. While
@@ -578,6 +612,26 @@ while 1 {
 
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
   repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal -verbose
+
+  # ---------------------------------------------------------------------------
+  # Loads of hold delay cells
+  # ---------------------------------------------------------------------------
+
+  # Hold repair put a delay cell before an SRAM data pin, whose limit of
+  # 0.595 ns that cell's output slew missed once routed (0.621 ns, rebuild of
+  # 3d17682). repair_design only resizes the driver of so short a net, and a
+  # delay cell has no larger size. Each load that the extracted layout of this
+  # round shows over its slew limit behind a delay cell gets a buffer beside
+  # it, which adds delay to a path that hold repair had found short.
+  set index 0
+  foreach {name iterm} [delay_cell_slew_loads] {
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    puts "eco round $round: sg13g2_buf_2 before $name, behind [[[[$iterm getNet] getFirstOutput] getInst] getName]"
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta::find_pin $name] -location $location \
+        -buffer_name slew_buffer_${round}_$index -net_name slew_net_${round}_$index
+    incr index
+  }
 
   # ---------------------------------------------------------------------------
   # Legalization of the changed cells

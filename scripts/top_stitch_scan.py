@@ -107,6 +107,41 @@ for entry in os.environ.get("SLICE_RESET", "").split():
             if iterm.isOutputSignal() and iterm.getNet() is not None:
                 strip_buffers(iterm.getNet())
 
+    # The gate's test bypass input comes from an inverter of test_mode that
+    # also serves the other domains' reset gates in the east column. Moved
+    # alone, the gate took that net across the die, where repair never
+    # buffers it (it is held constant by case analysis), and its slew read
+    # 5.37 ns against 2.51 ns at sign-off (rebuild of 3d17682). A one-input
+    # cell that drives the gate and other loads gets a copy that moves with
+    # the gate; the ECO's test_mode buffering then serves the copy's input
+    # with the gate's neighbours.
+    gate = moved[0]
+    moved_names = {inst.getName() for inst in moved}
+    for iterm in gate.getITerms():
+        if not iterm.isInputSignal() or iterm.getNet() is None:
+            continue
+        source = driver(iterm.getNet())
+        if source is None:
+            continue
+        cell = source.getInst()
+        inputs = [pin for pin in cell.getITerms() if pin.isInputSignal()]
+        others = [pin for pin in iterm.getNet().getITerms()
+                  if pin.isInputSignal() and pin.getInst().getName() not in moved_names]
+        if cell.getName() in moved_names or len(inputs) != 1 or not others or is_flop(cell) \
+                or not cell.getMaster().isCore():
+            continue
+        copy = odb.dbInst_create(block, cell.getMaster(), f"{cell.getName()}_{gate.getName()}")
+        copy.setPlacementStatus("PLACED")
+        copy_net = odb.dbNet_create(block, f"{iterm.getNet().getName()}_{gate.getName()}")
+        copy.findITerm(inputs[0].getMTerm().getName()).connect(inputs[0].getNet())
+        copy.findITerm(source.getMTerm().getName()).connect(copy_net)
+        iterm.disconnect()
+        iterm.connect(copy_net)
+        moved.append(copy)
+        moved_names.add(copy.getName())
+        print(f"{net_name}: {cell.getMaster().getName()} {cell.getName()} copied as {copy.getName()} "
+              f"for {gate.getName()}/{iterm.getMTerm().getName()}, {len(others)} loads stay on the original")
+
     pins = [iterm for iterm in net.getITerms() if iterm.getInst().getMaster().isBlock()]
     if not pins:
         fail(f"reset net {net_name} reaches no block pin")
