@@ -156,7 +156,6 @@ proc violation_count {} {
 # electrical report that violation_count wrote on the extracted layout. A
 # violator that names no pin of the database stops the stage.
 proc delay_cell_slew_loads {} {
-  set block [ord::get_db_block]
   set channel [open $::reports/eco_electrical.rpt]
   set lines [split [read $channel] \n]
   close $channel
@@ -168,16 +167,13 @@ proc delay_cell_slew_loads {} {
       continue
     }
     if {$section ne "slew" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-    set cut [string last / $name]
-    if {$cut < 0} continue
-    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "delay_cell_slew_loads: no instance for the slew violator $name"
-    }
-    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-    if {$iterm eq "NULL"} {
+    # A port is named without a slash, and is no cell's load.
+    if {[string first / $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
       error "delay_cell_slew_loads: no pin for the slew violator $name"
     }
+    set iterm [sta::sta_to_db_pin $pin]
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set source [[$iterm getNet] getFirstOutput]
     if {$source eq "NULL" || ![string match sg13g2_dlygate* [[[$source getInst] getMaster] getName]]} continue
