@@ -14,17 +14,16 @@ SRAM macros, and three SRAM macros of its own, 15 in all. The ports, packets,
 records and reset behaviour are specified in the bimini-cir interface and
 register datasheet, and the design in the bimini-cir specification.
 
-The block is not yet signed off. The top's sign-off on the layout of 3d17682
-gives SIGNOFF FAIL with 29 checks passed, because ten pins exceed their slew
-limit (``rebuild_3d17682``). The slice's sign-off gives SIGNOFF PASS with 29
-checks passed (``rebuild_3c3e9da``). All 14 of the project's checks pass on
-these layouts (checks, 3d17682 and 3412b06).
-Section 11 lists every miss and open item.
+The block is signed off at both levels. One ``make signoff`` from a clean
+checkout of 8aa1674 (``release_1_0``) gives SIGNOFF PASS for the top with 30
+checks passed and for the slice with 29 checks passed, and all 14 of the
+project's checks pass on its layouts. ``signoff/pending`` is empty. Section 11
+lists the items that sign-off and the checks leave open.
 
-The final layout of the top is that of 3d17682, which places the slices'
-reset gate and its synchronizer beside the slices' reset pins. The slice is
-the one built from a clean checkout of 3c3e9da, whose layout is that of
-3412b06.
+The final layouts are those of ``release_1_0``. The top places the slices'
+reset gate and its synchronizer beside the slices' reset pins, and gives that
+gate its own copy of the ``test_mode`` inverter. The slice's netlist is
+byte-identical to that of 3412b06.
 
 Every measured figure below names the run it comes from. The runs are listed
 in the table below, and a run on a new layout replaces them.
@@ -32,15 +31,14 @@ in the table below, and a run on a new layout replaces them.
 ======================== =============================== ==============================================
 Run                      Commit                          Content
 ======================== =============================== ==============================================
-rebuild_3d17682          3d17682                         Sign-off of the top, SIGNOFF FAIL, 29 passed,
-                                                         electrical failed, on the final layout
-rebuild_3c3e9da          3c3e9da, layout of 3412b06      Sign-off of the slice from a clean checkout,
-                                                         SIGNOFF PASS, 29 passed
-checks                   3d17682 (top), 3412b06 (slice)  ``make checks`` on the final layouts
-checks of e74f64a        e74f64a (top), 3412b06 (slice)  ``make checks`` on the layout before, for the
+release_1_0              8aa1674                         ``make signoff`` from a clean checkout: both
+                                                         levels built to GDS, sign-off of the top
+                                                         (SIGNOFF PASS, 30 passed) and of the slice
+                                                         (SIGNOFF PASS, 29 passed), ``make checks``
+                                                         (14 of 14 pass), then ``make handoff``
+final DEF                8aa1674, from ``release_1_0``   Pin and strap geometry of the routed levels
+checks of e74f64a        e74f64a (top), 3412b06 (slice)  ``make checks`` on an earlier layout, for the
                                                          unit power not measured again (section 10.2)
-final DEF                3d17682 (top), 3412b06 (slice)  Pin and strap geometry of the routed levels
-make handoff             3d17682                         Hand-off views of the final layouts
 ======================== =============================== ==============================================
 
 2 Hand-off views
@@ -54,41 +52,40 @@ first be taken through their final stage, which ``make signoff`` does. The
 block's GDS contains the four slices and the SRAMs, so the slice's own views
 serve reference and flat analysis only.
 
-The files are listed below. The last hand-off build ran on the final
-layouts, the top of 3d17682 and the slice of 3412b06, at commit 3d17682. Its
-manifest marks the tree as holding uncommitted changes, which were the
-figures that the top's sign-off had written to ``runs/signoff.csv``. The
-manifest is kept as ``runs/handoff_manifest.txt``.
+The files are listed below. The last hand-off build is that of
+``release_1_0``, on the final layouts of both levels at commit 8aa1674. Its
+manifest names that commit and lists each file of the checkout that differs
+from it. The manifest is kept as ``runs/handoff_manifest.txt``.
 
 ============================================ ============================================ ===========================
 File under ``build/handoff/``                Content                                      Last build
 ============================================ ============================================ ===========================
-``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        3d17682
-``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     3d17682
+``gds/bimini_cir.gds``                       Block layout, slices and SRAMs merged        8aa1674
+``lef/bimini_cir.lef``                       Abstract with pins, TopMetal2 straps and     8aa1674
                                              obstructions on every routing layer
-``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            3d17682
-``netlist/bimini_cir.v``                     Routed netlist without fill cells            3d17682
-``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           3d17682
+``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            8aa1674
+``netlist/bimini_cir.v``                     Routed netlist without fill cells            8aa1674
+``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           8aa1674
 ``sdc/bimini_cir.sdc``                       Functional constraints                       current
 ``sdc/bimini_cir_shift.sdc``                 Scan shift constraints                       current
-``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    3d17682, signed-off
+``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    8aa1674, signed-off
                                                                                           layout
-``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  3d17682, from each
+``lib/cir_slice_{slow,typ,fast}.lib``        Slice timing model a corner                  8aa1674, from each
                                                                                           corner's extraction
-``netlist/cir_slice.v``                      Routed slice netlist without fill cells      3d17682, signed-off
+``netlist/cir_slice.v``                      Routed slice netlist without fill cells      8aa1674, signed-off
                                                                                           layout
-``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             3d17682, capacitance
+``spef/cir_slice_{slow,typ,fast}.spef``      Slice parasitics                             8aa1674, capacitance
                                                                                           scaled as sign-off's
 ``sdc/cir_slice.sdc``                        Slice functional constraints                 current
 ``sdc/cir_slice_shift.sdc``                  Slice scan shift constraints                 current
-``offsets.txt``                              Offset record, slices included (10.1)        3d17682
-``offset_record.txt``                        Offset record by branch, slow and fast       3d17682
-``manifest.txt``                             Size and SHA-256 of each file, commit        3d17682
+``offsets.txt``                              Offset record, slices included (10.1)        8aa1674
+``offset_record.txt``                        Offset record by branch, slow and fast       8aa1674
+``manifest.txt``                             Size and SHA-256 of each file, commit        8aa1674
 ============================================ ============================================ ===========================
 
 The block's SPEF holds only its own nets, and each slice instance takes the
 slice's SPEF. Chip-level timing that reads the netlists and SPEF needs the
-offset record as well. On the layout of 3d17682 the record holds no offset.
+offset record as well. In ``release_1_0`` the record holds no offset.
 
 3 Pins
 ======
@@ -101,7 +98,7 @@ none. West and east pins are Metal3 rectangles of 0.72 um into the die by
 0.20 um at a pitch of 2.52 um. South pins are Metal2 rectangles of 0.20 um by
 0.72 um into the die at a pitch of 4.80 um. The pins are listed below in order
 from south to north, or from west to east on the south edge, with the
-positions of their centres (final DEF, 3d17682).
+positions of their centres (final DEF, 8aa1674).
 
 ======= ======= ============================================== ==================
 Edge    Layer   Ports                                          Centre (um)
@@ -137,7 +134,7 @@ cross it.
 The slice is placed inside the block only, and the chip connects to none of
 its pins. Its pins are given for flat analysis. They are Metal3 rectangles of
 1.00 um into the die by 0.20 um on the west and east edges of the 2,190.72 x
-532.98 um slice, listed below from south to north (final DEF, 3412b06).
+532.98 um slice, listed below from south to north (final DEF, 8aa1674).
 
 ======= ======= ======================================================== ====================
 Edge    Layer   Ports                                                    Centre (um)
@@ -156,7 +153,7 @@ The slice's supply pins are 29 VDD and 29 VSS TopMetal1 stripes of 2.20 um,
 running north to south over its whole height at a pitch of 75.60 um. The
 slices are placed R0 with their west edges at x 430.56 um and their south
 edges at y 1,806.84, 1,247.40, 687.96 and 128.52 um for ``u_slice0`` to
-``u_slice3`` (final DEF, 3d17682).
+``u_slice3`` (final DEF, 8aa1674).
 
 4 Power
 =======
@@ -168,7 +165,7 @@ The block's supply pins are its TopMetal2 straps, which run east to west over
 the whole core, slices included. TopMetal2 is the kit's top metal, so the chip
 grid reaches the straps at their ends on the west and east edges, where its
 own TopMetal2 lines continue them. The straps are listed below (final DEF,
-3d17682).
+8aa1674).
 
 =================================== ===============================================
 Item                                Value
@@ -190,10 +187,10 @@ top's Metal1 rails, and TopMetal1 stripes at 20.00 um join the macros' Metal4
 pins (VDD!, VDDARRAY! and VSS!). VDDARRAY! is tied to VDD. The straps join the
 slices' TopMetal1 stripes through vias alone.
 
-No TopMetal2 line of the block is wider than 5 um (final DEF and checks,
-3d17682). Where a chip TopMetal2 line wider than 5 um runs beside a block
-strap for more than 50 um, the two must be kept 5 um apart (the kit's rule
-TM2.bR).
+No TopMetal2 line of the block is wider than 5 um (final DEF and
+``release_1_0``). Where a chip TopMetal2 line wider than 5 um runs beside a
+block strap for more than 50 um, the two must be kept 5 um apart (the kit's
+rule TM2.bR).
 
 4.2 Static IR drop
 ------------------
@@ -205,25 +202,23 @@ chip's grid up to the strap ends. The project's IR check feeds the top at the
 strap ends within 50 um of the die edge, at the typical corner (1.2 V) with
 the workload's activity, and loads each slice with the power of its own
 session. The table below gives the block's own drop and the share left to the
-chip, 3% less the sum of both levels (checks, 3d17682 and 3412b06).
+chip, 3% less the sum of both levels (``release_1_0``).
 
 ====== ======================= ======================= ======================= =======================
 Rail   Top, strap ends to      Slice, worst of four,   Block, top and slice    Left to the chip
        cells and slice pins    from its pins           added
 ====== ======================= ======================= ======================= =======================
-VDD    10.10 mV, 0.842%        11.40 mV, 0.950%        21.50 mV, 1.792%        1.208%, 14.50 mV
-VSS    9.20 mV, 0.767%         2.54 mV, 0.212%         11.74 mV, 0.978%        2.022%, 24.26 mV
+VDD    11.50 mV, 0.958%        11.40 mV, 0.950%        22.90 mV, 1.908%        1.092%, 13.10 mV
+VSS    15.80 mV, 1.317%        2.54 mV, 0.212%         18.34 mV, 1.528%        1.472%, 17.66 mV
 ====== ======================= ======================= ======================= =======================
 
 The sum takes each level's worst point, which need not lie over the other's,
 so the block's drop is at most this figure. The top's grid carried about
-183 mW in that session, of which 36.46 mW is the top's own and 36.51 to
-36.63 mW each slice's (checks, 3d17682). The check first stopped with CANNOT
-RUN on this layout, because it had been started beside the idle power check,
-which writes the workload's activity that it reads; it passed when run again
-on its own. Sign-off's
-own IR check feeds the whole length of every strap and reads lower, 0.179%
-(2.15 mV) on the worse rail of the top, VSS (``rebuild_3d17682``).
+183 mW in that session, of which 36.56 mW is the top's own and 36.51 to
+36.63 mW each slice's (``release_1_0``). Sign-off's own IR check feeds the
+whole length of every strap and reads lower, 0.232% (2.78 mV) on the worse
+rail of the top, VSS (``release_1_0``). Both checks find the top's worst VSS
+drop at the same place, which section 11 describes.
 
 5 Clocks
 ========
@@ -255,19 +250,19 @@ clock's main group, the 0.8 ns window of late arrival at the slow corner that
 holds most of its sinks, and every sink outside it is a scheduled offset from
 the group's mean. Insertion is the latest arrival at slow, which must stay
 within 5.1 ns for core_clk and 2.7 ns for smp_clk and host_clk. The main
-groups at slow and fast are listed below (checks and offset table, 3d17682 and
-3412b06).
+groups at slow and fast are listed below (clock tree check and offset table,
+``release_1_0``).
 
 =========== ====== ======== ========== ========== ========== ============
 Clock       Corner Sinks    Earliest   Latest     Mean       Skew
                                                              (limit 0.8)
 =========== ====== ======== ========== ========== ========== ============
-core_clk    slow   13,992   3.777 ns   4.361 ns   4.066 ns   0.584 ns
-core_clk    fast   13,992   1.525 ns   1.871 ns   1.708 ns   0.346 ns
-smp_clk     slow   2,344    2.006 ns   2.299 ns   2.090 ns   0.293 ns
-smp_clk     fast   2,344    0.816 ns   0.990 ns   0.869 ns   0.173 ns
-host_clk    slow   402      1.493 ns   1.700 ns   1.616 ns   0.207 ns
-host_clk    fast   402      0.642 ns   0.690 ns   0.671 ns   0.048 ns
+core_clk    slow   13,992   3.659 ns   4.444 ns   4.038 ns   0.784 ns
+core_clk    fast   13,992   1.525 ns   2.042 ns   1.724 ns   0.518 ns
+smp_clk     slow   2,344    2.003 ns   2.462 ns   2.107 ns   0.458 ns
+smp_clk     fast   2,344    0.813 ns   1.172 ns   0.875 ns   0.358 ns
+host_clk    slow   402      1.538 ns   1.732 ns   1.653 ns   0.194 ns
+host_clk    fast   402      0.648 ns   0.720 ns   0.684 ns   0.072 ns
 =========== ====== ======== ========== ========== ========== ============
 
 Every sink lies in its clock's main group, so no offset is scheduled, and the
@@ -290,9 +285,9 @@ and scan_clk as well.
 
 Sign-off holds the port registers of every clock, scan_clk in shift
 included, to the clock's mean arrival at every corner, within 0.5 ns for the
-functional clocks and 1.2 ns for scan_clk. The farthest stands 0.167 ns from
-its mean, a scan_clk port register at fast, and the farthest of a functional
-clock 0.116 ns, a host_clk port register at slow (``rebuild_3d17682``).
+functional clocks and 1.2 ns for scan_clk. The farthest stands 0.269 ns from
+its mean, a scan_clk port register at slow, and the farthest of a functional
+clock 0.109 ns, a host_clk port register at slow (``release_1_0``).
 
 The chip's clock tree should therefore take each block clock pin as a sink
 with the latency of the block's timing model, and balance the capture front
@@ -352,8 +347,8 @@ take ``test_mode``. The muxes are plain mux cells, because ``test_mode`` is
 static within a mode, so ``test_mode`` must change only while the clocks that
 it switches are stopped, to avoid a clock glitch.
 
-Every flop is on a chain. The chains are listed below (checks, 3d17682 and
-3412b06, which shifted a pattern through every chain).
+Every flop is on a chain. The chains are listed below (``release_1_0``, whose
+scan check shifted a pattern through every chain).
 
 ========= ======================= ============================================== =============
 Chain     Ports                   Flops                                          Length
@@ -434,8 +429,8 @@ host_clk                                                        within the 7.14 
 ==================================================== ========== ===================================================
 
 No crossing joins smp_clk and host_clk directly (specification, section
-5.2). The functional and shift files hold 20 exceptions, which cover 1,390
-endpoints (``rebuild_3d17682``). The flow also reads the
+5.2). The functional and shift files hold 20 exceptions, which cover 1,380
+endpoints (``release_1_0``). The flow also reads the
 file with ``FLOW_SCAN_FREE`` set, which frees ``scan_en`` for buffering and
 bounds it to 35 ns. Sign-off and the chip read the file without it.
 
@@ -543,7 +538,8 @@ The hand-off SPEF comes from a separate extraction with the kit's nominal
 rules (``scripts/handoff_spef.tcl``). Its slow and fast files scale
 capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's own
 extraction does, so the chip times the block on the parasitics that it was
-signed off with. The hand-off build of 3d17682 wrote its SPEF this way.
+signed off with. The hand-off build of ``release_1_0`` wrote its SPEF this
+way.
 
 10 Measured results
 ===================
@@ -557,8 +553,7 @@ each, with the clock, the kind of sink, the offset in ns from the group's mean
 to the pin. Its table (``offset_record.txt``, from ``make offset-table``)
 groups the offsets by the tap where their branch leaves the main group, with
 each group's offset at slow and fast and the worst slack of the flat paths
-into and out of it. The figures are listed below (checks, 3d17682 and
-3412b06).
+into and out of it. The figures are listed below (``release_1_0``).
 
 =================================== ================== ===========================================
 Figure                              Limit              Measured
@@ -582,23 +577,25 @@ the sustained and the armed-idle testbench runs.
 =================================== ================== ================================ ==================================
 Figure                              Limit              Measured                         Source
 =================================== ================== ================================ ==================================
-Hold buffers, top                   under 10%          4.63%, 2,399 buffers,            checks, 3d17682
-                                                       38,323.8 of 828,505.8 um2
-Hold buffers, slice                 under 10%          1.51%, 280 buffers,              checks, 3412b06
+Hold buffers, top                   under 10%          4.64%, 2,394 buffers,            release_1_0
+                                                       38,485.2 of 828,709.1 um2
+Hold buffers, slice                 under 10%          1.51%, 280 buffers,              release_1_0
                                                        4,572.3 of 303,676.1 um2
-Hold buffers, block                 under 10%          2.77%, 56,612.9 of               checks, 3d17682 and 3412b06
-                                                       2,043,210.4 um2
-Armed-idle standard-cell power      15% of full load   8.74%, 13.960 of 159.669 mW      checks, 3d17682 and 3412b06
-Block power, sustained workload     none               169.5 mW, of which 135.4 mW      rebuild_3d17682
+Hold buffers, block                 under 10%          2.78%, 56,774.4 of               release_1_0
+                                                       2,043,413.6 um2
+Armed-idle standard-cell power      15% of full load   8.81%, 14.084 of 159.807 mW      release_1_0
+Block power, sustained workload     none               169.6 mW, of which 135.4 mW      release_1_0
                                                        in macros
-Slice power, sustained workload     none               33.26 mW                         rebuild_3c3e9da
+Slice power, sustained workload     none               33.26 mW                         release_1_0
 =================================== ================== ================================ ==================================
 
-The power of each unit was measured on the final netlists of e74f64a and
-3412b06 and not again on 3d17682. There clock power made up 7.996 mW of the
-13.971 mW drawn while armed. The armed and sustained standard-cell power of
-each unit are listed below (``scripts/idle_power_units.py`` on the netlists
-of e74f64a and 3412b06, typical corner).
+In ``release_1_0`` clock power makes up 8.126 mW of the 14.084 mW that the
+standard cells draw while armed. That run measures the block as a whole only,
+so the power of each unit comes from the earlier netlists of e74f64a and
+3412b06, on which the standard cells drew 13.971 mW while armed. The armed
+and sustained standard-cell power of each unit are listed below
+(``scripts/idle_power_units.py`` on the netlists of e74f64a and 3412b06,
+typical corner).
 
 ====================================== ============ ============ ====================
 Unit                                   Armed idle   Clock, idle  Sustained workload
@@ -630,34 +627,36 @@ rest on the SRAMs' -55 C view and are estimates.
 =============================== ====================== ===================================
 Check                           Slack                  Source
 =============================== ====================== ===================================
-Top setup, func, slow           +0.037 ns              rebuild_3d17682
-Top hold, func, slow / fast     +0.240 / +0.067 ns     rebuild_3d17682
-Top setup, shift, slow          +0.687 ns              rebuild_3d17682
-Top hold, shift, slow / fast    +0.102 / +0.067 ns     rebuild_3d17682
-Slice setup, func, slow         +0.211 ns              rebuild_3c3e9da
-Slice hold, worst corner        +0.067 ns              rebuild_3c3e9da
-Flat setup, func, slow          +0.037 ns (core_clk),  checks, 3d17682 and 3412b06
-                                +0.122 ns (host_clk),
-                                +1.164 ns (smp_clk)
-Flat setup, shift, slow         +0.687 ns              checks, 3d17682 and 3412b06
-Flat hold, func / shift, slow   +0.240 / +0.102 ns     checks, 3d17682 and 3412b06
-Flat hold, func / shift, fast   +0.067 / +0.067 ns     checks, 3d17682 and 3412b06
+Top setup, func, slow           +0.059 ns              release_1_0
+Top hold, func, slow / fast     +0.201 / +0.039 ns     release_1_0
+Top setup, shift, slow          +0.850 ns              release_1_0
+Top hold, shift, slow / fast    +0.066 / +0.039 ns     release_1_0
+Slice setup, func, slow         +0.211 ns              release_1_0
+Slice hold, worst corner        +0.067 ns              release_1_0
+Flat setup, func, slow          +0.059 ns (host_clk),  release_1_0
+                                +0.070 ns (core_clk),
+                                +0.869 ns (smp_clk)
+Flat setup, shift, slow         +0.851 ns              release_1_0
+Flat hold, func / shift, slow   +0.201 / +0.066 ns     release_1_0
+Flat hold, func / shift, fast   +0.038 / +0.038 ns     release_1_0
 =============================== ====================== ===================================
 
-The top's worst setup path runs from ``u_frame_ctrl.tap_read[0]_reg`` to
-``u_pulse_check.scaled_i[6]_reg``, and its worst functional hold path at fast
-ends at ``A_MEN`` of the first SRAM of the STS store. The worst recovery check at slow
-holds +0.744 ns, on the release of the west column's core reset
-(``rebuild_3d17682``). Sign-off times the slices through their Liberty models
+The top's worst setup path runs on host_clk from
+``u_result_path.u_fifo.g_gated.g_entry[5].entry_word[63]_reg`` to
+``res_tdata[63]_reg``, and its worst functional hold path at fast ends at
+``A_DIN[22]`` of the first SRAM of the STS store. The worst recovery check at
+slow holds +0.819 ns, on the release of the west column's core reset
+(``release_1_0``). Sign-off times the slices through their Liberty models
 (section 9), and the ECO no longer derates the slices' checks. The flat
-check, which links both netlists, gives the same worst slacks as sign-off in
-both modes at slow and at fast.
+check, which links both netlists, gives the same worst slacks as sign-off
+in both modes at slow and at fast, within 0.002 ns.
 
 11 Known misses and open items
 ==============================
 
-The block is not signed off. Its misses and open items are listed below, and
-``signoff/pending`` holds the slew miss.
+Both levels are signed off in ``release_1_0``, and ``signoff/pending`` is
+empty. The items that the checks leave open, and the tightest margins, are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -666,19 +665,6 @@ The block is not signed off. Its misses and open items are listed below, and
    * - Item
      - State
      - Source
-   * - Slew
-     - Sign-off's electrical check finds ten pins over the slew limit at
-       slow and nine at typical, in both modes. Nine are on one net, where
-       an ``sg13g2_inv_1`` (``_30651_``) drives the ``test_mode`` input of
-       the eight reset gates behind the reset synchronizers. The worst is
-       ``_30653_/B``, the west column's core reset gate, at 5.365 ns
-       against 2.507 ns at slow and 3.230 ns at typical. The tenth is
-       ``A_DIN[51]`` of the result buffer's SRAM at slow, at 0.621 ns
-       against 0.595 ns. The fast corner has no pin over. Sign-off of that
-       layout failed on it; the miss has since been listed in
-       ``signoff/pending``, so a new run of the same layout reads OPEN. The net is constant in both
-       modes and the flow's repair did not buffer it.
-     - rebuild_3d17682
    * - Model boundary
      - Passes. At every compared slice pin, in both modes at slow and fast
        (1,148 pins in func, 1,152 in shift), the slice's Liberty models
@@ -686,25 +672,42 @@ The block is not signed off. Its misses and open items are listed below, and
        0.008 ns less, within the check's 0.010 ns. The eight ``scan_in``
        pins of ``u_slice0`` and ``scan_out`` pins of ``u_slice3``, which
        func bounds by a maximum delay, are listed and not compared (section
-       9). Its row has left ``signoff/pending``.
-     - checks, 3d17682 and 3412b06
+       9).
+     - release_1_0
    * - Block model
      - Passes. At the block's 232 compared ports, at slow and fast in
-       functional mode, the block's Liberty models read at most 0.001 ns
+       functional mode, the block's Liberty models read at most 0.002 ns
        more slack than the flat netlists and at most 0.002 ns less. The 19
        ports that the constraints bound by a maximum delay (the three
        resets, ``scan_in`` and ``scan_out``) are listed and not compared,
        and shift mode is not compared, since the models are written in
        functional mode.
-     - checks, 3d17682 and 3412b06
-   * - Full rebuild
-     - The slice was rebuilt from a clean checkout of 3c3e9da with the
-       layout of 3412b06 (``rebuild_3c3e9da``). The top of that checkout
-       missed the slices' reset recovery by 0.47 ns, and the top's layout
-       was rebuilt at 3d17682 in a copy of it (``rebuild_3d17682``). No single ``make signoff``
-       from a clean checkout has yet given SIGNOFF PASS at both levels with
-       every check passing.
-     - rebuild_3c3e9da, rebuild_3d17682
+     - release_1_0
+   * - Fast corner SRAM view
+     - The kit gives the SRAMs a fast view only at -55 C, so every fast
+       figure at a macro pin, and each fast timing model, is an estimate
+       (section 9). The top's worst hold path at fast ends at an SRAM data
+       pin (section 10.3).
+     - release_1_0
+   * - Clock skew
+     - The main group of core_clk spreads 0.784 ns at slow against the
+       limit of 0.8 ns, the tightest margin to a target of the
+       requirements (section 5.2).
+     - release_1_0
+   * - Slew
+     - Sign-off's electrical check passes at every corner. Its worst pin is
+       ``A_DIN[20]`` of the result buffer's SRAM at slow, at 0.584 ns
+       against 0.595 ns.
+     - release_1_0
+   * - Static IR drop, top VSS
+     - The top's worst VSS drop, 15.80 mV (1.317%), lies on a Metal1 row
+       segment of the west column at about x 403 to 417 um, y 1,066 um,
+       beside the slices' west edge at x 430.56 um. Sign-off's own IR
+       check finds its worst VSS point at the same place (2.78 mV). On the
+       layout of 3d17682 the project's IR check found its worst VSS drop
+       at the same spot, at 9.20 mV. The block leaves the chip 1.472% of
+       the VSS drop (section 4.2).
+     - release_1_0, and ``make checks`` on 3d17682 for 9.20 mV
 
 Both model checks pass on this layout, so chip timing can take the slices
 and the block from their Liberty models, within the checks' 0.010 ns. Neither
@@ -714,4 +717,4 @@ check covers the paths that the constraints bound by a maximum delay (section
 Two checks were not made. Sign-off did not check the antenna at the slice
 inputs at the top, for want of ``ANTENNAGATEAREA`` in the slice's LEF, and
 the flow puts a diode beside every slice input. Sign-off's DRC did not check
-metal density at either level (``rebuild_3d17682``, ``rebuild_3c3e9da``).
+metal density at either level (``release_1_0``).
