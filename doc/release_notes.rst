@@ -2,13 +2,11 @@
 bimini-cir 1.0 release notes
 ============================
 
-Release 1.0 is not yet cut, and these notes are its draft. Their figures
-come from the latest whole runs: the slice's sign-off in the clean checkout
-of 3c3e9da (``rebuild_3c3e9da``), the top's sign-off on the layout of
-3d17682 (``rebuild_3d17682``), and ``make checks`` and ``make handoff`` on
-those layouts. The slice gives SIGNOFF PASS and the top SIGNOFF FAIL on one
-electrical item, so the block is not signed off, and section 4 lists what
-stands in the way.
+Release 1.0 is the commit whose message begins "Release 1.0". Its figures
+come from one run in a clean checkout of 8aa1674 (``release_1_0``): ``make
+signoff`` with sign-off's record, then ``make handoff``. The release commit adds only that run's
+records and documents to 8aa1674. Both levels give SIGNOFF PASS, and every
+check of the project passes on the same layouts.
 
 1 The design
 ============
@@ -46,54 +44,54 @@ both levels, ``offset_record.txt``, the same record grouped by branch at slow
 and fast, and ``manifest.txt``, which gives the size and SHA-256 of every file
 and the commit that they were checked against. The slow and fast SPEF scale
 capacitance by 1.12 and 0.88 and keep the resistance, as sign-off's
-extraction does. The last hand-off build was of the layouts of
-``rebuild_3d17682``, at commit 3d17682 (``runs/handoff_manifest.txt``). Its
-manifest marks the tree as holding uncommitted changes, which were the
-figures that the top's sign-off had written to ``runs/signoff.csv``. Each
-timing model carries input checks measured with its level's derates over the
-input's and the clock's slew, and the project's model checks find the
-slice's and the block's models within 0.010 ns of the flat layout, the block's in functional mode.
+extraction does. The release's hand-off build is kept as
+``runs/handoff_manifest.txt``, which names 8aa1674 and lists the one file of
+the checkout that the run itself changed, the sign-off record
+``runs/signoff.csv``. Each timing model carries input checks measured with its
+level's derates over the input's and the clock's slew. The project's model
+checks find the slice's models within 0.008 ns and the block's within
+0.002 ns of the flat layout, the block's in functional mode.
 
 3 Figures
 =========
 
-The measured figures of this draft are listed below, each with its run.
-"checks" is ``make checks`` on the layouts of ``rebuild_3d17682``: the top of
-3d17682 and the slice of 3412b06.
+The figures of the release are listed below, all from ``release_1_0``.
+"checks" is ``make checks`` in that run. ``runs/release_1_0_figures.txt``
+lists every figure of the run.
 
-=================================== ================== ================================ ================================
-Figure                              Limit              Measured                         Run
-=================================== ================== ================================ ================================
-Top setup, func, slow               >= 0               +0.037 ns                        rebuild_3d17682
-Top hold, func, slow / fast         >= 0               +0.240 / +0.067 ns               rebuild_3d17682
-Top setup, shift, slow              >= 0               +0.687 ns                        rebuild_3d17682
-Top hold, shift, slow / fast        >= 0               +0.102 / +0.067 ns               rebuild_3d17682
-Top recovery / removal, func        >= 0               +0.744 / +0.218 ns               rebuild_3d17682
-Top slew                            2.507 ns           5.365 ns, ten pins over          rebuild_3d17682
-Slice setup, func, slow             >= 0               +0.211 ns                        rebuild_3c3e9da
-Slice hold, worst corner            >= 0               +0.067 ns                        rebuild_3c3e9da
-Flat setup, func, slow              >= 0               +0.037 ns                        checks
-Flat hold, func and shift, fast     >= 0               +0.067 ns                        checks
+=================================== ================== ================================ ================
+Figure                              Limit              Measured                         Source
+=================================== ================== ================================ ================
+Top setup, func, slow               >= 0               +0.059 ns                        sign-off
+Top hold, func, slow / fast         >= 0               +0.201 / +0.039 ns               sign-off
+Top setup, shift, slow              >= 0               +0.850 ns                        sign-off
+Top hold, shift, slow / fast        >= 0               +0.066 / +0.039 ns               sign-off
+Top recovery / removal, func        >= 0               +0.819 / +0.164 ns               sign-off
+Top slew, worst pin                 0.595 ns           0.584 ns at an SRAM's A_DIN[20]  sign-off
+Slice setup, func, slow             >= 0               +0.211 ns                        sign-off
+Slice hold, worst corner            >= 0               +0.067 ns                        sign-off
+Flat setup, func, slow              >= 0               +0.059 ns                        checks
+Flat hold, func and shift, fast     >= 0               +0.038 ns                        checks
 Slice models against flat           0.010 ns           +0.008 ns at most                checks
-Block models against flat           0.010 ns           +0.001 ns at most                checks
-core_clk insertion                  5.1 ns             4.361 ns                         checks
-smp_clk, host_clk insertion         2.7 ns             2.299 ns, 1.700 ns               checks
-Skew, core_clk, smp_clk, host_clk   0.8 ns             0.584, 0.293, 0.207 ns           checks
+Block models against flat           0.010 ns           +0.002 ns at most                checks
+core_clk insertion                  5.1 ns             4.444 ns                         checks
+smp_clk, host_clk insertion         2.7 ns             2.462 ns, 1.732 ns               checks
+Skew, core_clk, smp_clk, host_clk   0.8 ns             0.784, 0.458, 0.194 ns           checks
 Scheduled offsets                   1.5 ns, recorded   none                             checks
-Hold buffers, top / slice / block   under 10%          4.63% / 1.51% / 2.77%            checks
-Armed-idle standard-cell power      15% of full load   8.74%, 13.960 of 159.669 mW      checks
-Static IR drop, top, VDD / VSS      1.5%               0.842% / 0.767%                  checks
+Hold buffers, top / slice / block   under 10%          4.64% / 1.51% / 2.78%            checks
+Armed-idle standard-cell power      15% of full load   8.81%, 14.084 of 159.807 mW      checks
+Static IR drop, top, VDD / VSS      1.5%               0.958% / 1.317%                  checks
 Static IR drop, slice, VDD / VSS    1.5%               0.950% / 0.212%                  checks
-IR left to the chip, VDD / VSS      3% less the        1.208% / 2.022%                  checks
+IR left to the chip, VDD / VSS      3% less the        1.092% / 1.472%                  checks
                                     block's drop
 Slice utilization                   52%                51.74%                           checks
 Channels between slices             30 um              26.46 um                         checks
 TopMetal2 lines wider than 5 um     TM2.bR spacing     none                             checks
-Block power, sustained workload     none               169.5 mW at typical              rebuild_3d17682
-Input rate, sustained workload      100%               100%                             rebuild_3d17682
-DRC, LVS, antenna, routing          clean              clean at both levels             rebuild_3d17682,
-                                                                                        rebuild_3c3e9da
-=================================== ================== ================================ ================================
+Block power, sustained workload     none               169.6 mW at typical              sign-off
+Input rate, sustained workload      100%               100%                             sign-off
+Standard-cell area, top / slice     none               828,709 / 303,676 um2            sign-off
+DRC, LVS, antenna, routing          clean              clean at both levels             sign-off
+=================================== ================== ================================ ================
 
 The fast-corner figures rest on the kit's SRAM view at -55 C in place of
 -40 C, so they are estimates. The flat timing, model and clock tree figures
@@ -102,22 +100,23 @@ of the checks read sign-off's own netlists and parasitics.
 4 Known misses
 ==============
 
-The items below keep the block from sign-off or from a release.
+No target of the requirements is missed, and ``signoff/pending`` is empty.
+These items are open or unchecked:
 
-* The top's electrical check fails on the layout of 3d17682 at ten pins. The
-  inverse of ``test_mode``, which feeds the test bypass of the reset gates,
-  reaches 5.37 ns of slew at slow (limit 2.507 ns) at nine, since placement
-  moved the slices' reset gate beside the slices and the flow's repair did
-  not buffer that constant net. ``A_DIN[51]`` of the result buffer's SRAM
-  reaches 0.621 ns against the macro's 0.595 ns (``runs/rebuild_3d17682.rst``).
-* Release 1.0 needs one clean-checkout ``make signoff`` and ``make handoff``
-  of its commit. The clean rebuild of 3c3e9da missed the slices' reset
-  recovery by 0.47 ns (``runs/rebuild_3c3e9da.rst``), which the placement
-  of 3d17682 mends, and the layout of 3d17682 was built in a copy of that
-  checkout, with the slice and its views taken over.
-
-Sign-off did not check the antenna at the slice inputs, for want of
-``ANTENNAGATEAREA`` in the slice's LEF, nor metal density at either level.
+* core_clk's skew, 0.784 ns against 0.8 ns, is the release's tightest margin
+  to a target.
+* The top's worst static drop on VSS, 15.8 mV (1.317%), is at one row
+  segment of the west column beside the slices' west edge, whose rail is fed
+  from a distance. It is within the level's 1.5%.
+* Sign-off did not check the antenna rule at the slice inputs, for want of
+  ``ANTENNAGATEAREA`` in the slice's LEF, nor metal density at either level.
+* The block model check compares functional mode only, and lists without
+  comparing the 19 ports whose worst path is a max delay.
+* The slice's mutant check passes its bars with ten survivors that no record
+  of this release covers: 7, 23, 26 and 27 of the mutants drawn from all
+  modules, and 92, 93, 99, 100, 103 and 106 of those drawn from control
+  logic. The top's survivors 90 and 110 are shown to reach no port
+  (``runs/bimini_cir_mutants.rst``).
 
 5 Rebuilding
 ============

@@ -5,19 +5,19 @@ bimini_cir,bench_idle_start_ns,8002.5
 bimini_cir,bench_input_rate_pct,100
 bimini_cir,bench_workload_end_ns,152302
 bimini_cir,bench_workload_start_ns,6002.5
-bimini_cir,cell_area_um2,828506
+bimini_cir,cell_area_um2,828709
 bimini_cir,core_area_um2,7.20278e+06
 bimini_cir,die_area_um2,7.53298e+06
-bimini_cir,excepted_endpoints,1390
+bimini_cir,excepted_endpoints,1380
 bimini_cir,exceptions,20
-bimini_cir,hold_slack_ns,0.066743
+bimini_cir,hold_slack_ns,0.038502
 bimini_cir,max_delays_ns,5
 bimini_cir,period_ns,7.1428
-bimini_cir,power_mw,169.511
-bimini_cir,setup_slack_ns,0.037305
+bimini_cir,power_mw,169.638
+bimini_cir,setup_slack_ns,0.059115
 bimini_cir,synth_cells,30062
-bimini_cir,timed_endpoints,37632
-bimini_cir,wire_length_um,3.7157e+06
+bimini_cir,timed_endpoints,37627
+bimini_cir,wire_length_um,3.72708e+06
 cir_slice,bench_cycles,21603
 cir_slice,bench_idle_end_ns,48002.5
 cir_slice,bench_idle_start_ns,8002.5
