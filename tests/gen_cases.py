@@ -432,6 +432,11 @@ def sizes_a():
     frames_case(run, "window_beyond_cir_threshold_zero",
                 quick(fp_win=200, fp_thr=0, **sts_settings(8, 1, w0=300)), 1, seed=25)
     frames_case(run, "threshold_full", quick(fp_thr=255, **sts_settings(8, 1, w0=5)), 1, seed=26)
+
+    # Spans that end before the last pulse, in two frames
+    frames_case(run, "spans_shorter_than_pulses",
+                quick(sts_segs=2, sts_pulses=32, skip_words=16, span_words=16, gap_words=8, sts_w0=0),
+                2, seed=27)
     return run
 
 
