@@ -66,5 +66,5 @@ rebuild_3c3e9da          3c3e9da  bimini_cir     signoff   -0.470    -1.727    -
 rebuild_3d17682          3d17682  bimini_cir     signoff   +0.037    0.000     +0.067     0      0           828,506
 release_1_0              8aa1674  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,676
 release_1_0              8aa1674  bimini_cir     signoff   +0.059    0.000     +0.039     0      0           828,709
-cir_slice_mutants        b514358  cir_slice      rtl       n/a       n/a       n/a        n/a    n/a         n/a
+cir_slice_mutants        8540389  cir_slice      rtl       n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

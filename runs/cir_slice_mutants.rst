@@ -171,7 +171,8 @@ weaknesses of the slice bench. None is left open.
 4 Figures
 ---------
 
-After the new case the check was run again at b514358::
+After the new case the check was run again at b514358, whose RTL and bench
+are those of 8540389::
 
     signoff run signoff/cir_slice.toml --only lock,design,bench,mutants --out OUT/span -j 4
 
