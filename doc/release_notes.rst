@@ -2,11 +2,11 @@
 bimini-cir 1.0 release notes
 ============================
 
-Release 1.0 is the commit whose message begins "Release 1.0". Its figures
+Release 1.0 is commit 0ee69d3, whose message begins "Release 1.0". Its figures
 come from one run in a clean checkout of 8aa1674 (``release_1_0``): ``make
-signoff`` with sign-off's record, then ``make handoff``. The release commit adds only that run's
-records and documents to 8aa1674. Both levels give SIGNOFF PASS, and every
-check of the project passes on the same layouts.
+signoff`` with sign-off's record, then ``make handoff``. The release commit
+adds only that run's records and documents to 8aa1674. Both levels give
+SIGNOFF PASS, and every check of the project passes on the same layouts.
 
 1 The design
 ============

@@ -202,10 +202,28 @@ Bench run time, summed over the runs      5.3 s            6.4 s
 5 Not checked
 -------------
 
-The gate-level runs were not repeated, since no slice or top netlist was
-built for this work, so whether the new case passes on the synthesized and
-final netlists is not known. The top's mutant check was not run again. The
-shadow counters compare each survivor's signal with the real one in the
+The runs above did not simulate the netlists, and the top's mutant check was
+not part of them. Both were run afterwards at 7827ca8, on the synthesized and
+final netlists of ``release_1_0`` (section 6). The shadow counters compare each survivor's signal with the real one in the
 unchanged design, so for survivors 100 and 106, whose change does act on the
 top, the planted runs are the evidence and the counters only locate the
 cycles.
+
+6 Netlists and the top
+----------------------
+
+At 7827ca8, sign-off's bench, gate simulation, mutant and coverage checks
+were run on both levels, with the netlists of ``release_1_0``::
+
+    signoff run signoff/cir_slice.toml --only lock,design,bench,gatesim,mutants,coverage --out OUT/slice -j 4
+    signoff run signoff/bimini_cir.toml --only lock,design,bench,gatesim,mutants,coverage --out OUT/top -j 4
+
+Every selected check passed at both levels (SIGNOFF PARTIAL, 6 passed, the
+rest not run)::
+
+    cir_slice   PASS  bench 15 of 15, gatesim 24 of 24, mutants 2 of 2, coverage 3 of 3
+    bimini_cir  PASS  bench 18 of 18, gatesim 24 of 24, mutants 2 of 2, coverage 3 of 3
+
+The slice's mutant check listed the nine survivors of section 3 and not
+survivor 27. The top's listed its two known survivors, 90 and 110
+(``runs/bimini_cir_mutants.rst``).

@@ -170,5 +170,7 @@ The slice's mutant check passed its bars with ten survivors listed, which
 no record covers at 8aa1674: four of the mutants drawn from all modules (7,
 23, 26 and 27) and six of those drawn from control logic (92, 93, 99, 100,
 103 and 106). Release 1.0 carries the bench as it stood at 8aa1674, and the
-release notes list the survivors as open. Metal density was
+release notes list the survivors as open. They were settled after the
+release, with one new bench case and no change to the RTL or the layouts
+(``runs/cir_slice_mutants.rst``). Metal density was
 not checked at either level, nor the antenna rule at the slice's inputs.
