@@ -98,9 +98,20 @@ Power, typical              169.5 mW                 169.6 mW
 Excepted endpoints          1,390                    1,380
 =========================== ======================== ========================
 
-The worst setup path runs on host_clk from the result FIFO's last entry to
-``res_tdata[63]_reg``, and the worst hold at fast ends at ``A_DIN[22]`` of
-the STS store's first SRAM, on the kit's -55 C view. The slew report at slow
+The worst setup path is the result FIFO's crossing from core_clk to
+host_clk, bounded by its 5.0 ns max delay, and the worst hold at fast ends at
+``A_DIN[22]`` of the STS store's first SRAM, on the kit's -55 C view. Five
+hold delay cells on the crossing take 3.5 ns of its 5.0 ns (sign-off's report
+at slow, func)::
+
+    Startpoint: u_result_path.u_fifo.g_gated.g_entry[5].entry_word[63]_reg
+    Endpoint: res_tdata[63]_reg
+         1    7.8376    0.0812    0.6821    1.0520 v hold21441/X (sg13g2_dlygate4sd3_1)
+         1   10.6485    0.0956    0.7173    4.5839 v hold21117/X (sg13g2_dlygate4sd3_1)
+                                            4.5848   data arrival time
+                                  5.0000    5.0000   max_delay
+                                 -0.3561    4.6439   library setup time
+                                            0.0591   slack (MET) The slew report at slow
 now opens with the result SRAM's pin, where it read ten violators before::
 
     u_result_path.u_buffer.u_macro/A_DIN[20]    0.595200    0.584023    0.011177 (MET)
