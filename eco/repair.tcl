@@ -171,6 +171,29 @@ if {[info exists ::env(ECO_FIRST_ROUND)]} {
 # (-8.0 ns).
 set sizing_round 4
 
+# Release cells keep their masters. A resized cell that outgrows its site
+# moves in the legalization, and the [frozen] check counts every moved cell
+# of the release (13 in the first ECO run, from 20 resized). Repair buffers
+# their nets instead. The names come from the stage's start database.
+set release_db [odb::dbDatabase_create]
+odb::read_db $release_db $::env(ECO_START)
+set release_cells [dict create]
+foreach inst [[[$release_db getChip] getBlock] getInsts] {
+  dict set release_cells [$inst getName] 1
+}
+odb::dbDatabase_destroy $release_db
+
+proc hold_release_cells {hold} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::release_cells [$inst getName]]} {
+      $inst setDoNotTouch $hold
+      incr count
+    }
+  }
+  return $count
+}
+
 set scan_referenced 0
 set repaired 0
 while 1 {
@@ -204,6 +227,8 @@ while 1 {
   # New clock leaves that antenna repair took over the fanout limit
   source eco/leaf_fanout.tcl
 
+  puts "eco repair round $round: [hold_release_cells 1] release cells held at their masters"
+
   # Electrical
   repair_design -slew_margin 30 -cap_margin 30 -verbose
 
@@ -222,6 +247,7 @@ while 1 {
   sta::set_cmd_scene [sta::find_scene slow]
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
   repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal -verbose
+  hold_release_cells 0
 
   # Legalization of the new and resized cells, with the rest held
   set changed {}

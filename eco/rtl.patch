@@ -76,7 +76,7 @@ index 78e2d70..e2ea1f0 100644
    end
  
 diff --git a/rtl/sample_spine.sv b/rtl/sample_spine.sv
-index 40ace9c..5aafbd8 100644
+index 40ace9c..498bf82 100644
 --- a/rtl/sample_spine.sv
 +++ b/rtl/sample_spine.sv
 @@ -14,13 +14,20 @@ module sample_spine (
@@ -101,7 +101,7 @@ index 40ace9c..5aafbd8 100644
  );
  
    // --------------------------------------------------------------------------
-@@ -52,6 +59,78 @@ module sample_spine (
+@@ -52,6 +59,102 @@ module sample_spine (
      end
    end
  
@@ -124,6 +124,11 @@ index 40ace9c..5aafbd8 100644
 +  logic [11:0] clipped_low;
 +  logic [10:0] clipped_high;
 +  logic [12:0] low_sum;
++  logic [5:0]  sum_5;
++  logic [6:0]  upper_ones;
++  logic [6:0]  upper_inc;
++  logic [9:0]  high_ones;
++  logic [10:0] high_next;
 +  logic        low_carry;
 +
 +  // The stage-1 data lies along the whole column, so each value's compare
@@ -144,7 +149,26 @@ index 40ace9c..5aafbd8 100644
 +  // The count is added in two parts, because a carry through all 23 bits
 +  // does not fit one cycle. The low part's carry reaches the high part a
 +  // cycle later, long before beat 4 reads the count.
-+  assign low_sum = {1'b0, clipped_low} + 13'(clipped_s3);
++  //
++  // Within each part no carry ripples through more than five bits: the low
++  // part adds the word's count to its bits 4:0 and selects bits 11:5 or
++  // their increment by that sum's carry, and the high part increments by
++  // the registered carry. An increment's carry into a bit is the AND of the
++  // bits below it. A 12-bit ripple add here missed the clock by 0.38 ns at
++  // the slow corner in the layout.
++  assign sum_5 = {1'b0, clipped_low[4:0]} + {1'b0, clipped_s3};
++
++  for (genvar i = 0; i < 7; i++) begin : g_upper
++    assign upper_ones[i] = &clipped_low[5 +: i + 1];
++  end
++  assign upper_inc = clipped_low[11:5] ^ {upper_ones[5:0], 1'b1};
++
++  assign low_sum = {sum_5[5] && upper_ones[6], sum_5[5] ? upper_inc : clipped_low[11:5], sum_5[4:0]};
++
++  for (genvar i = 0; i < 10; i++) begin : g_high
++    assign high_ones[i] = &clipped_high[0 +: i + 1];
++  end
++  assign high_next = clipped_high ^ ({high_ones, 1'b1} & {11{low_carry}});
 +  assign clipped = {clipped_high, clipped_low};
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -172,7 +196,7 @@ index 40ace9c..5aafbd8 100644
 +          clipped_low <= low_sum[11:0];
 +        end
 +        low_carry    <= pop_s3 && low_sum[12];
-+        clipped_high <= clipped_high + 11'(low_carry);
++        clipped_high <= high_next;
 +      end
 +    end
 +  end
