@@ -171,27 +171,92 @@ if {[info exists ::env(ECO_FIRST_ROUND)]} {
 # (-8.0 ns).
 set sizing_round 4
 
-# Release cells keep their masters. A resized cell that outgrows its site
-# moves in the legalization, and the [frozen] check counts every moved cell
-# of the release (13 in the first ECO run, from 20 resized). Repair buffers
-# their nets instead. The names come from the stage's start database.
+# A release cell that repair resizes stays where it is: the [frozen] check
+# counts every moved cell of the release (13 in the first ECO run, where
+# the legalization was free to move the 20 resized ones). A resized cell
+# whose new outline overlaps a release neighbour or leaves its row goes
+# back to its release master. Repair cannot be told to leave the release
+# cells' sizes alone: dont_touch on them also stops it from buffering any
+# net that they load (RSZ-3006). The names, masters and places come from
+# the stage's start database.
 set release_db [odb::dbDatabase_create]
 odb::read_db $release_db $::env(ECO_START)
 set release_cells [dict create]
 foreach inst [[[$release_db getChip] getBlock] getInsts] {
-  dict set release_cells [$inst getName] 1
+  dict set release_cells [$inst getName] [[$inst getMaster] getName]
 }
 odb::dbDatabase_destroy $release_db
 
-proc hold_release_cells {hold} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::release_cells [$inst getName]]} {
-      $inst setDoNotTouch $hold
-      incr count
+# Resized release cells: each is kept if its outline fits at its place and
+# otherwise given its release master again. Returns the names of both kinds.
+proc place_resized_release_cells {} {
+  set block [ord::get_db_block]
+  set resized {}
+  set rows [dict create]
+  set macros {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::release_cells $name]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[dict get $::release_cells $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
     }
   }
-  return $count
+  set row_boxes {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set kept 0
+  set restored 0
+  set names {}
+  foreach inst $resized {
+    set name [$inst getName]
+    lappend names $name
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set fits 0
+    foreach row $row_boxes {
+      lassign $row rx0 ry0 rx1 ry1
+      if {$ry0 == $y0 && $rx0 <= $x0 && $x1 <= $rx1} {
+        set fits 1
+        break
+      }
+    }
+    if {$fits} {
+      foreach other [dict get $rows $y0] {
+        lassign $other ox0 ox1 oname
+        if {$oname ne $name && $ox0 < $x1 && $ox1 > $x0} {
+          set fits 0
+          break
+        }
+      }
+    }
+    if {$fits} {
+      foreach macro $macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
+          set fits 0
+          break
+        }
+      }
+    }
+    if {$fits} {
+      incr kept
+    } else {
+      set master [[ord::get_db] findMaster [dict get $::release_cells $name]]
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "eco repair: [llength $resized] release cells resized, $kept kept at their places,\
+        $restored given their release masters again"
+  return $names
 }
 
 set scan_referenced 0
@@ -227,8 +292,6 @@ while 1 {
   # New clock leaves that antenna repair took over the fanout limit
   source eco/leaf_fanout.tcl
 
-  puts "eco repair round $round: [hold_release_cells 1] release cells held at their masters"
-
   # Electrical
   repair_design -slew_margin 30 -cap_margin 30 -verbose
 
@@ -247,7 +310,6 @@ while 1 {
   sta::set_cmd_scene [sta::find_scene slow]
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
   repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal -verbose
-  hold_release_cells 0
 
   # Legalization of the new and resized cells, with the rest held
   set changed {}
@@ -260,6 +322,9 @@ while 1 {
   set free [dict create]
   foreach name $changed {
     dict set free $name 1
+  }
+  foreach name [place_resized_release_cells] {
+    dict unset free $name
   }
   set locked {}
   foreach inst [$block getInsts] {
