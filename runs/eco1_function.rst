@@ -170,3 +170,51 @@ port test can show these resets, and no test is added for them.
 
 Gate simulation, equivalence and every layout check are left to the sign-off
 run of the ECO layout.
+
+6 Second version of the adds
+----------------------------
+
+The first ECO layout missed setup at slow by 0.380 ns on the count's 12-bit
+low add (``runs/eco1.rst``). The patch's second version (commit 5d937d8)
+keeps the 48 registers and their cycle behaviour and changes only how the
+count is added: the low part adds the word's count to its bits 4:0 and
+selects bits 11:5 or their increment by that sum's carry, and the high part
+increments by the registered carry, each increment's carry into a bit being
+the AND of the bits below it (specification, section 2.5).
+
+``eco/add_equiv.sh`` applies both versions of the patch to copies of the
+released RTL and proves the two ``sample_spine`` modules equal with Yosys's
+equiv passes: 383 of 383 equiv cells proven. With a wrong increment planted
+in the second version (``PLANT=1``: the carry into bit 7 taken from bit 5
+alone) the same script fails, with 1 cell unproven (``low_sum[8]``).
+
+The function checks of section 1 ran again in continuous integration's
+command at commit dee608a, in a clean checkout (``.ci/run`` with an empty
+HOME, 18 minutes, ``test: 10 passed, 0 failed``). The lines of the ECO's
+function checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        18 of 18 items passed, 22 s
+    PASS  coverage     3 of 3 items passed, 24 s
+    PASS  mutants      2 of 2 items passed, 331 s
+            note: survivor 90 (control): build/eco1/rtl/pulse_check.sv:243: u_pulse_check.done is never reset
+            note: survivor 110 (control): build/eco1/rtl/first_path.sv:484: the case match for 'FLAG: begin' inverted, in the logic of u_first_path.fp_out
+
+Sign-off's draw has no mutant in the count (section 5), so
+``eco/add_plants.sh`` plants five wrong adds in turn in the patched copy and
+runs sign-off's bench on each. The unchanged copy passes 18 of 18, and every
+planted change fails:
+
+=============================================== ===========================================
+Change                                          Runs that fail
+=============================================== ===========================================
+Carry into bit 7 from bit 5 alone               sizes_a, full_scale
+Carry out of the low part held at 0             full_scale
+Bits 11:5 selected by bit 4 of the sum          sizes_a
+Carry into bit 21 ignores bit 20                full_scale (ipatov_saturation)
+High part's increment without its bit 0         full_scale
+=============================================== ===========================================
+
+The script itself was seen to fail once, with the unchanged copy marked as
+one that must fail (``add_plants: none expected to fail``).
