@@ -387,24 +387,6 @@ for name in new_names:
     if name not in position:
         fail(f"the cone of {name} reaches no cell of the release layout")
 
-# The count's registers read the per-word sum of clipped_s3 through the
-# deepest logic of the change, the 12-bit add, and their own bits. The medians
-# above hold them beside the frame start and pop_s3, which reach them through
-# one mux only, and the first ECO layouts left them 800 um from clipped_s3,
-# with that wire on their critical path. They go to the median of the
-# clipped_s3 registers, and the add's gates follow them.
-COUNT = re.compile(r"(clipped\\\[\d+\\\]_reg|u_sample_spine\.low_carry_reg)")
-SUM = re.compile(r"u_sample_spine\.clipped_s3\\\[\d+\\\]_reg")
-sum_points = [position[name] for name in sorted(new_names) if SUM.fullmatch(name)]
-count_names = sorted(name for name in new_names if COUNT.fullmatch(name))
-if len(sum_points) != 5 or len(count_names) != 24:
-    fail(f"found {len(sum_points)} clipped_s3 registers and {len(count_names)} count registers, "
-         f"not 5 and 24")
-for name in count_names:
-    position[name] = median(sum_points)
-say(f"placement: {len(count_names)} count registers at the median of clipped_s3, "
-    f"({position[count_names[0]][0] / dbu:.1f}, {position[count_names[0]][1] / dbu:.1f}) um")
-
 sinks = collections.defaultdict(list)
 for register, members in cone_gates.items():
     for gate in members:
