@@ -431,13 +431,41 @@ for name in sorted(new_names):
 
 new_nets = {}
 
+# A new load that reads a release net from farther than TAP_REACH_UM takes it
+# through a buffer beside the net's driver, one for each such net, so that
+# the new wire does not load the release path. Loaded directly, the record
+# bits' cones put 285 um of wire on u_frame_ctrl.state[3] and an inverter
+# after it, and that release path read -0.690 ns after repair round 2
+# (0.164 ns met in release 1.0).
+TAP_REACH_UM = 100
+TAP_MASTER = "sg13g2_buf_2"
+taps = {}
+
+
+def tapped(net, point):
+    source = driver(net)
+    if source is None:
+        return net
+    x, y = centre(source.getInst())
+    if abs(x - point[0]) + abs(y - point[1]) <= TAP_REACH_UM * dbu:
+        return net
+    if net.getName() not in taps:
+        index = len(taps)
+        tap = create_inst(TAP_MASTER, f"{PREFIX}tap_{index}", (x, y))
+        tap_net = odb.dbNet_create(block, f"{PREFIX}tapnet_{index}")
+        connect(tap.findITerm("A"), net)
+        connect(tap.findITerm("X"), tap_net)
+        created[tap.getName()] = tap
+        taps[net.getName()] = tap_net
+    return taps[net.getName()]
+
 
 def mapped_net(net, point):
     name = net.getName()
     if name in new_nets:
         return new_nets[name]
     if name in leaves and roots[name] is not None:
-        return nearest_net(buffered(roots[name]), point)
+        return tapped(nearest_net(buffered(roots[name]), point), point)
     source = driver(net)
     owner = source.getInst().getName()
     if owner not in created:
@@ -447,7 +475,7 @@ def mapped_net(net, point):
     return new_nets[name]
 
 
-for name, inst in created.items():
+for name, inst in list(created.items()):
     source = gate_insts.get(name) or netlist.findInst(name)
     for iterm in signal_iterms(source):
         pin = iterm.getMTerm().getName()
@@ -502,7 +530,8 @@ while queue:
         queue += inputs
     touched.discard(net.getName())
     odb.dbNet_destroy(net)
-say(f"{len(created)} cells added, {len(swept)} dead cells swept")
+say(f"{len(created)} cells added, {len(taps)} of them buffers beside release drivers "
+    f"for new loads beyond {TAP_REACH_UM} um, {len(swept)} dead cells swept")
 for name in swept:
     say(f"  swept {name}")
 
