@@ -73,4 +73,8 @@ eco1_r4_r5_views         466e0b1  both           views     n/a       n/a       n
 eco1_r1_hold_cells       32de5fc  bimini_cir     eco       +0.070    0.000     +0.039     n/a    0 markers   819,927
 eco1_function            f2fbddc  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 eco1_dev                 21ce03c  bimini_cir     signoff   -0.380    -1.106    +0.202     0      0           839,468
+eco1_dev2                e7347ee  bimini_cir     eco       -2.976    -74.691   +0.211     n/a    n/a         n/a
+eco1_rel                 e7347ee  both           signoff   +0.059    0.000     +0.039     0      0           828,709
+eco1_rel                 5aa0381  bimini_cir     signoff   -2.613    -46.57    +0.048     0      0           833,250
+eco1_exp                 5a33d5d  bimini_cir     eco       -0.690    -64.276   +0.197     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -23,6 +23,14 @@ registered carry. The gate window still holds: the high part takes the last
 carry at the fourth edge after the one that ends a frame's last pop, which is
 the spine gate's last open edge.
 
+The development layout of that version (``eco1_dev``, section 3) missed setup
+at slow by 0.380 ns on the 12-bit low add. The patch's second version
+(commit 5d937d8) keeps the 48 registers and their cycle behaviour and adds
+without a long carry: a 5-bit sum with a carry select over bits 11:5, and
+AND-prefix increments (specification, section 2.5). ``eco/add_equiv.sh``
+proves it equal to the first version, and ``eco/add_plants.sh`` shows the
+bench failing on five wrong adds (``runs/eco1_function.rst``, section 6).
+
 2 Start database
 ================
 
@@ -37,7 +45,11 @@ changed copy (the release database with one byte appended)::
     make[1]: *** [eco/stage.mk:38: start] Error 1
 
 The development run of this record started from a copy of ``release_1_0``'s
-build, whose top database has that checksum.
+build, whose top database has that checksum. In the clean-checkout run of
+this session (``eco1_rel``, section 8) the rebuilt database has the same
+SHA-256, 1b2fab27...cb016ac, and the stage accepted it::
+
+    eco1: build/bimini_cir/6_final.odb is release 1.0's final top database
 
 3 ECO stage
 ===========
@@ -279,8 +291,8 @@ although the ECO changed nothing on that tree. The router moved release nets
 beside the new ones, as it did to the core_clk trunk in R2, and the cause was
 not traced.
 
-7 Not done or not checked
-=========================
+7 Not done or not checked in ``eco1_dev``
+=========================================
 
 * Setup at slow misses by 0.380 ns on the count's low add in the
   development layout, so ``bimini_cir_eco1`` is not signed off. The cones are
@@ -302,3 +314,266 @@ not traced.
   (193 slice pins, 182 block pins with ``ANTENNAGATEAREA``), and each level
   has shift-mode models beside its functional ones. These are not release
   views.
+
+8 Second version: development runs and the clean-checkout run
+==============================================================
+
+8.1 Changes after the first development run
+-------------------------------------------
+
+=========== ==================================================================
+Commit      Change
+=========== ==================================================================
+5d937d8     The count's adds without a long carry (section 1).
+e7347ee     Release cells that repair resizes. A first try held them at their
+            masters with dont_touch, but then repair_design cannot buffer any
+            net that a release cell loads, and round 1 stopped (RSZ-3006 on a
+            net of the sample FIFO's clock gates, run eco2 at 5d937d8). The
+            rounds now keep a resized release cell at its place where its new
+            outline fits its row and overlaps no release neighbour or macro,
+            and give it its release master again otherwise, before the
+            legalization of the new cells. On a routed ECO database with 40
+            planted resizes, 1 was kept, 39 restored, and check_placement was
+            clean.
+5aa0381     The count's 24 registers are placed at the median of the
+            clipped_s3 registers (below), and the clock leaves of the new
+            registers are assigned in an order that no longer depends on
+            Python's hash seed (below).
+5a33d5d     The count's placement rule of 5aa0381 removed again (section 8.4).
+1393a66     A buffer beside a release net's driver for new loads farther than
+            100 um (section 8.4).
+=========== ==================================================================
+
+8.2 Development run at e7347ee
+------------------------------
+
+The development run ``eco1_dev2`` ran ``make eco-layout THREADS=8`` with the
+stage scripts of e7347ee on a copy of the clean checkout's rebuilt release
+build (section 8.3). It was stopped after round 1, whose figures are these:
+
+* Round 0 -7.201 ns, round 1 -2.976 ns at slow after extraction (TNS
+  -74.691 ns). In round 1, 22 release cells were resized, 9 kept at their
+  places and 13 given their release masters again.
+* The worst path runs from ``u_sample_spine.clipped_s3[0]_reg`` through 17
+  gates of the adds to ``clipped[11]_reg``. clipped_s3's output net has
+  1,069 um of wire (0.221 pF, slew 1.389 ns), because the five clipped_s3
+  registers sat at y 1,428 to 1,607 um and the count's registers at y 657 to
+  828 um. The medians of the patch step placed each count register by its
+  cone's leaves, where the frame start, pop_s3 and the count's own lower bits
+  outvote clipped_s3. Commit 5aa0381 places the count at the median of the
+  clipped_s3 registers, (395.3, 1,521.5) um.
+
+The clean checkout's run of the same commit read -9.577 ns at round 0, where
+the development copy read -7.201 ns. The two patch logs differ in the clock
+leaf of one count register (``clipped[1]_reg`` in one, ``clipped[2]_reg`` in
+the other, on ``clknet_leaf_35_spine_clk``): registers with equal targets
+took the free leaf in the order of a Python set, which the hash seed changes
+from process to process. Commit 5aa0381 breaks the tie by name. With it, the
+placed databases under ``PYTHONHASHSEED`` 1 and 2 are equal (same digest of
+every instance's master, place and orientation and every net's pins), and the
+development copy and the clean checkout gave the same figures in rounds 0 and
+1.
+
+8.3 Clean-checkout run ``eco1_rel``
+-----------------------------------
+
+One clean clone of the repository was made at e7347ee, with ``build/`` empty,
+and ``SIGNOFF_ARGS=--record make signoff THREADS=8`` was started in it at
+20:37 UTC. Continuous integration's command and the development runs shared
+the machine part of the time. Its steps for release 1.0 gave:
+
+=================================== ================================================
+Step                                Result
+=================================== ================================================
+Slice stages, synth to views        done at 20:56 UTC
+``signoff-slice``                   SIGNOFF PASS cir_slice: 29 passed (21:06 UTC)
+Top stages, synth to final          done at 22:14 UTC; ``6_final.odb`` SHA-256
+                                    1b2fab27...cb016ac, equal to eco/release_1_0.txt
+``signoff-top``                     SIGNOFF PASS bimini_cir: 30 passed (22:46 UTC),
+                                    setup +0.059 ns, hold +0.039 ns, as in
+                                    release_1_0; the record's figures are equal, so
+                                    runs/signoff.csv did not change
+``eco-layout``                      stopped in round 1, after the non-determinism of
+                                    section 8.2 was found
+=================================== ================================================
+
+The clone was then moved to 5aa0381, which changes eco/clip_eco.py and files
+that no stage reads (``git diff --stat e7347ee 5aa0381``: doc/specification.rst,
+eco/add_equiv.sh, eco/add_plants.sh, eco/clip_eco.py, runs/eco1_function.rst).
+The release's stages were therefore not run again, and the ECO's steps of
+``make signoff`` were run on in the same clone with ``--record``:
+``make eco-layout``, then ``make eco-signoff`` and ``make eco-checks``
+(a script in the clone's folder, outside the repository). The rounds of that
+run:
+
+======= ================================ ============================================
+Round   Slow setup after extraction      Changes
+======= ================================ ============================================
+0       -12.138 ns (TNS -282.001 ns)     the patch as routed
+1       -4.516 ns (TNS -116.101 ns)      170 cells new or resized, 355 nets rerouted;
+                                         20 release cells resized, 9 kept, 11 restored
+2       -2.613 ns (TNS -46.574 ns)       203 cells, 435 nets; 21 resized, 10 kept,
+                                         11 restored
+======= ================================ ============================================
+
+Round 3 was stopped during its routing, to leave time for sign-off and the
+checks in this session: each round took about 22 minutes, so the stage's six
+rounds would have ended near 01:50 UTC. The stage was resumed from round 2's
+database with no further round (``ECO_REPAIR_START`` of that database,
+``ECO_FIRST_ROUND=2`` and ``ECO_REPAIR_ROUNDS=2``), which extracts it, writes
+it and runs fill, final and the GDS stream. ``make eco-signoff`` and
+``make eco-checks`` then ran on that layout, without ``--record``, since it is
+not a release layout. So this layout is not what the committed stage gives
+from the start, which is six rounds.
+
+The worst paths after rounds 1 and 2 were read from each round's database
+and extraction, in a session of the stage's own settings
+(``report_checks -sort_by_slack`` at slow):
+
+* After round 1 (-4.516 ns), ``clipped[0]_reg`` to ``clipped[9]_reg``. The
+  count's output goes through the buffer that synthesis gave it
+  (``eco1__32085_``, buf_4) to the adds and to the record's beat-4 mux in the
+  east column, 3,545 um of wire at 0.726 pF, so the adds' first gate sees a
+  slew of 1.2 ns. The setup repair of the rounds does not buffer
+  (``-skip_buffering``), so that branch stays on the adds' net. The count's
+  cluster is spread over about 150 x 280 um (x 250 to 397 um, y 1,391 to
+  1,675 um), because the legalization places about 200 cells around one
+  target beside the column's east edge, in rows that are 60 to 80% full, and
+  its nets route at two to three times their box (``eco1__11788_``: 415 um
+  of wire between cells 100 um apart).
+* After round 2 (-2.613 ns), ``u_sample_spine.clipped_s2[0]_reg`` to
+  ``u_sample_spine.clipped_s3[3]_reg``: the sum of the 16 flags, 23 cells
+  deep, starting 1,100 um south of clipped_s3 at the column's south end. The
+  first version had the same sum, there behind the count's worse paths.
+
+Synthesis maps both the 16-flag sum and the high part's AND prefix as long
+chains (the prefix as ten nand-inverter pairs), since without wires their
+depth fits the period. Where the cells spread, each level adds 0.3 to 0.6 ns.
+
+8.4 The count's placement, compared (``eco1_exp``)
+--------------------------------------------------
+
+To judge the placement of 5aa0381, the same patch without that rule (its
+tie-break by name kept) ran in a work tree of its own on a copy of the clean
+checkout's rebuilt release build, with ``make -f eco/stage.mk THREADS=6 patch
+antenna repair``. Its thread count differs from the clean checkout's eight,
+so its figures are not the committed stage's at eight threads.
+
+======= ============================== ==============================
+Round   eco1_rel (count at clipped_s3) eco1_exp (count by its cone)
+======= ============================== ==============================
+0       -12.138 ns                     -8.508 ns
+1       -4.516 ns                      -3.434 ns (TNS -77.529 ns)
+2       -2.613 ns                      -0.690 ns (TNS -64.276 ns)
+3       not run (section 8.3)          -0.715 ns (TNS -62.211 ns)
+======= ============================== ==============================
+
+After round 2 of ``eco1_exp`` the worst paths are no longer the count's: the
+twelve worst run from ``u_frame_ctrl.state[3]_reg`` to
+``u_frame_ctrl.tap_store[*]_reg``, release logic that met timing in release
+1.0, with the capture clock 0.35 ns earlier than the launch clock and a hold
+delay cell of 0.70 ns on the path. Commit 5a33d5d removes the count's
+placement rule again. ``eco1_exp`` was stopped in round 4.
+
+The frame_ctrl paths were traced on that round's database and on release
+1.0's (``report_checks -to u_frame_ctrl.tap_store[50]_reg/D``, same session
+settings). Release 1.0 meets the path by +0.164 ns. After round 2 its clocks
+are 0.08 ns earlier at both ends (the core_clk trim of R2), and it misses by
+0.690 ns because ``u_frame_ctrl.state[3]_reg/Q`` now drives 0.094 pF in place
+of 0.028 pF (Q delay 0.444 to 0.737 ns) and the inverter after it 0.056 pF in
+place of 0.016 pF (0.175 to 0.578 ns): the patch connected two copied gates
+of the record bits' cones, placed beside the result path's registers 270 um
+east, straight to those release nets, whose wire grew from 49 um to 334 and
+290 um. The repair rounds never buffer for setup, so the load stays.
+
+The patch step now takes a release net through a buffer beside its driver
+(``eco1_tap_N``, sg13g2_buf_2, one for each net) when a new load lies farther
+than 100 um from that driver. On the same start, the patch step places 865
+new cells, 153 of them such buffers (178 at 50 um). This was tried on the
+patch step only, in ``eco1_exp2`` (section 8.6).
+
+8.5 Sign-off of the ``eco1_rel`` layout
+---------------------------------------
+
+``make eco-signoff`` on the layout of section 8.3 (``build/signoff/bimini_cir_eco1``
+in the clone, signoff 1.6d) gave::
+
+    SIGNOFF FAIL bimini_cir_eco1 (not signed off): 28 passed; failed: goals; open: rtl, slack, record; not applicable: rebuilt, faults
+    OPEN  slack        38 of 39 items passed, 130 s
+            fail setup/func/slow_1p08V_125C: -2.6134 ns (at least 0), u_sample_spine.clipped_s2[0]_reg/Q to
+            u_sample_spine.clipped_s3[3]_reg/D; 171 of 15278 endpoints miss, by 46.57 ns in all
+    OPEN  rtl          5 of 6 items passed, 1046 s
+            fail registers: 3463 of 7189 registers' next states differ from the RTL: cmd_tready, ...
+            note: 14 registers of the RTL have no partner: u_cmd_decoder.last_index[1], ...
+            note: 4 registers of the final netlist have no partner: _45423_, u_frame_ctrl.part[1], ...
+    FAIL  goals        4 of 7 items passed, 0 s
+            fail cells_removed: 683 (at most 200)
+            fail nets_rerouted: 4114 (at most 2500)
+            fail pending/cells_moved: nothing fails under the pending row bimini_cir_eco1:goals:cells_moved: remove the row
+    OPEN  record       0 of 1 items passed, 0 s
+
+Equiv (6 of 6), gate simulation (24 of 24), bench, mutants, coverage,
+``[frozen]`` (4 of 4), clocks, electrical, antenna, routing, IR, DRC and LVS
+passed. The ``[frozen]`` figures against the goals set before the first run:
+
+=================== ========== ============ ===================================
+Figure              Goal       Measured     Status
+=================== ========== ============ ===================================
+cells_added         <= 1,200   983          met
+cells_removed       <= 200     683          missed: 565 hold cells of R1, which
+                                            the stage removes since after the
+                                            goals were set, and 118 swept
+cells_moved         0          0            met
+cells_resized       none       10           recorded
+nets_rerouted       <= 2,500   4,114        missed
+=================== ========== ============ ===================================
+
+cells_moved met its goal for the first time: the rounds kept 9 to 10 resized
+release cells at their places and gave 10 to 11 their release masters again
+in each round. The pending row of cells_moved is removed, and rows for cells
+removed and nets rerouted are listed in its place, since their goals are
+kept. The RTL check, tried again with signoff 1.6d, fails as before, now
+naming registers without a partner; equiv, the RTL check of the synthesized
+netlist and gate simulation stand in for it, as before.
+
+Other figures of the run: hold +0.048 ns (worst corner), standard-cell area
+833,250 um2, power 169.94 mW at typical under the workload, 37,869 timed
+endpoints.
+
+8.6 The patch with buffers beside release drivers (``eco1_exp2``)
+-----------------------------------------------------------------
+
+``make -f eco/stage.mk THREADS=8 patch antenna repair`` with the patch step of
+1393a66 ran in the work tree of section 8.4 on the same start. The patch step
+added 865 cells, 153 of them buffers beside release drivers, with no
+placement failure, and rerouted 390 release nets and 712 new ones. Round 0
+read -6.638 ns at slow after extraction (TNS -89.784 ns), against -8.508 ns
+(TNS -185.415 ns) without the buffers in ``eco1_exp`` at six threads. Round 1
+rerouted 234 nets. The session ended during the later rounds, so whether the
+frame_ctrl paths of section 8.4 now meet was not seen.
+
+8.7 Project checks on the ``eco1_rel`` layout
+---------------------------------------------
+
+``make eco-checks`` ran in the clone after sign-off; the results are listed below as far as the run had reached when this record was written.
+
+9 Open
+======
+
+* No ECO layout meets setup, so release 1.1 is not cut and no run of it has
+  a ``--record`` row. The clean-checkout layout of this record (``eco1_rel``)
+  was made with a placement rule that 5a33d5d removed again, and was cut after
+  repair round 2.
+* The 16-flag sum (clipped_s2 to clipped_s3) and the count are mapped as
+  chains of 17 to 23 cells, which fit the period only where their cells sit
+  close. Their cells spread where the west column's rows are 60 to 80% full.
+* The setup repair of the rounds does not buffer, so a long new wire on an
+  existing net stays on its paths unless the patch step buffers it (1393a66,
+  tried on the patch step only when this record was written).
+* The goals of cells removed (683 against 200) and nets rerouted (4,114
+  against 2,500) are missed, since the goals predate the stage's removal of
+  565 hold cells (R1). They are kept as set and listed in signoff/pending.
+* The RTL check still fails on the ECO's final netlist (tool row in
+  signoff/pending).
+* smp_clk's skew growth on the first development layout and the IR check's
+  wire resistances, as in README.
