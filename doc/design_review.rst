@@ -378,7 +378,7 @@ review's rows are below.
        that it touched. The clock tree check runs again on the ECO layout.
      - The project's clock tree and offset checks and sign-off's clock and
        skew checks on the ECO layout.
-     - passed on the development layout: 48 registers on 1 leaf with room and 6 leaves copied from siblings, every clock net at fanout 8 or less after a register moved off a leaf that antenna repair took to nine; core_clk skew 0.616 ns with every sink in the main group, no offsets; sign-off's clock check passes (eco1_dev)
+     - passed on the development layout: 48 registers on 1 leaf with room and 6 leaves copied from siblings, every clock net at fanout 8 or less after a register moved off a leaf that antenna repair took to nine; core_clk skew 0.616 ns with every sink in the main group, no offsets; sign-off's clock check passes (eco1_dev); in the clean-checkout layout eco1_rel, 4 registers on leaves with room and 44 on 8 new leaves, and sign-off's clock check passes, 13 of 13 (its project clock checks had not run when recorded)
    * - DR-29
      - The longest legal frame takes 458,744 words, so at most 7,339,904
        clipped values, below 2^23. A 24-bit saturating count could never

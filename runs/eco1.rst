@@ -555,7 +555,28 @@ frame_ctrl paths of section 8.4 now meet was not seen.
 8.7 Project checks on the ``eco1_rel`` layout
 ---------------------------------------------
 
-``make eco-checks`` ran in the clone after sign-off; the results are listed below as far as the run had reached when this record was written.
+``make eco-checks`` ran in the clone after sign-off (``build/checks_eco1``).
+When this record was written it had reached the block model check, which was
+still writing the shift-mode views; the checks after it (clock tree and
+offsets, hold share, idle power, IR, utilization, channels, TopMetal2, clock
+slew) had not run, so they are not results of this layout.
+
+=========================== ================================================
+Check                       eco1_rel
+=========================== ================================================
+Scan flush                  pass: slice 4 chains, 2,399 flops; top 8 chains,
+                            16,759 flops
+Four-state reset            pass (patched RTL), 0 unknown control samples
+Flat timing                 FAIL: setup -2.613 ns at slow on core_clk;
+                            host_clk +0.125 ns, smp_clk +0.705 ns, shift
+                            +0.692 ns; hold +0.048 ns at fast in shift mode,
+                            +0.055 ns on core_clk in functional mode
+Model boundary              pass
+Block model and the rest    not reached
+=========================== ================================================
+
+The setup miss is the one that sign-off's slack check reports (section 8.5),
+and signoff/pending lists it under flat-timing.
 
 9 Open
 ======
