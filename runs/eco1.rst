@@ -46,7 +46,7 @@ changed copy (the release database with one byte appended)::
 
 The development run of this record started from a copy of ``release_1_0``'s
 build, whose top database has that checksum. In the clean-checkout run of
-this session (``eco1_rel``, section 8) the rebuilt database has the same
+this record (``eco1_rel``, section 8) the rebuilt database has the same
 SHA-256, 1b2fab27...cb016ac, and the stage accepted it::
 
     eco1: build/bimini_cir/6_final.odb is release 1.0's final top database
@@ -417,7 +417,7 @@ Round   Slow setup after extraction      Changes
 ======= ================================ ============================================
 
 Round 3 was stopped during its routing, to leave time for sign-off and the
-checks in this session: each round took about 22 minutes, so the stage's six
+checks in the time left for the run: each round took about 22 minutes, so the stage's six
 rounds would have ended near 01:50 UTC. The stage was resumed from round 2's
 database with no further round (``ECO_REPAIR_START`` of that database,
 ``ECO_FIRST_ROUND=2`` and ``ECO_REPAIR_ROUNDS=2``), which extracts it, writes
@@ -549,7 +549,7 @@ added 865 cells, 153 of them buffers beside release drivers, with no
 placement failure, and rerouted 390 release nets and 712 new ones. Round 0
 read -6.638 ns at slow after extraction (TNS -89.784 ns), against -8.508 ns
 (TNS -185.415 ns) without the buffers in ``eco1_exp`` at six threads. Round 1
-rerouted 234 nets. The session ended during the later rounds, so whether the
+rerouted 234 nets. This record was written during round 1, so whether the
 frame_ctrl paths of section 8.4 now meet was not seen.
 
 8.7 Project checks on the ``eco1_rel`` layout
