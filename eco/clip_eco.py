@@ -442,12 +442,16 @@ TAP_MASTER = "sg13g2_buf_2"
 taps = {}
 
 
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
 def tapped(net, point):
     source = driver(net)
     if source is None:
         return net
     x, y = centre(source.getInst())
-    if abs(x - point[0]) + abs(y - point[1]) <= TAP_REACH_UM * dbu:
+    if distance((x, y), point) <= TAP_REACH_UM * dbu:
         return net
     if net.getName() not in taps:
         index = len(taps)
@@ -594,10 +598,6 @@ while branch:
         if iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
             branch.append(iterm.getInst().findITerm("X").getNet())
 say(f"{gate_net}: {len(leaf_nets)} leaves below {gate_cell.getName()}")
-
-
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 reach = LEAF_REACH_UM * dbu
