@@ -395,6 +395,52 @@ target = {name: position[name] for name in new_names}
 for name in gate_insts:
     target[name] = median(sinks[name])
 
+# Then each gate moves to the median of the cells that it connects to, a
+# few times over, with the registers and the release's leaves held, so that
+# a cone's gates lie along the paths from its leaves to its register. With
+# every gate of a cone on its register's point, legalization had spread the
+# count's 300-odd gates over about 70 by 140 um in no order, and the wires
+# between successive gates of its critical path ran to 423 um (run eco1_exp2,
+# repair round 1, -1.979 ns).
+GATE_SPREAD_PASSES = 20
+netlist_names = set(gate_insts) | new_names
+
+
+def cell_point(name):
+    if name in target:
+        return target[name]
+    return position.get(name)
+
+
+def gate_neighbours(name):
+    points = []
+    for iterm in signal_iterms(gate_insts[name]):
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if iterm.isInputSignal():
+            if net.getName() in leaves and roots.get(net.getName()) is not None:
+                points.append(net_point(roots[net.getName()]))
+                continue
+            source = driver(net)
+            if source is not None and cell_point(source.getInst().getName()) is not None:
+                points.append(cell_point(source.getInst().getName()))
+        else:
+            for load in net.getITerms():
+                other = load.getInst().getName()
+                if load.isInputSignal() and (other in netlist_names or other in changed_names):
+                    point = cell_point(other)
+                    if point is not None:
+                        points.append(point)
+    return points
+
+
+for _ in range(GATE_SPREAD_PASSES):
+    for name in sorted(gate_insts):
+        points = gate_neighbours(name)
+        if points:
+            target[name] = median(points)
+
 # -----------------------------------------------------------------------------
 # New cells and nets
 # -----------------------------------------------------------------------------
@@ -500,6 +546,33 @@ for inst in changed:
     old_d_nets.append(d_pin.getNet())
     connect(d_pin, mapped_net(inst.findITerm("D").getNet(), centre(register)))
 
+# The same rule for the new nets: where a new net has loads both within and
+# beyond TAP_REACH_UM of its driver, the far ones take it through a buffer
+# beside the driver, so that the long wire stays off the near loads' path.
+# Without it, the count's bit 1 reached the record's beat-4 multiplexer
+# 1,400 um east on the same net as its adder (buf_4 with 0.406 pF, 0.654 ns,
+# first stage of the -1.979 ns path of run eco1_exp2 after round 1).
+splits = 0
+for name in sorted(new_nets):
+    net = new_nets[name]
+    source = driver(net)
+    if source is None:
+        continue
+    origin = centre(source.getInst())
+    sinks_on_net = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    far = [iterm for iterm in sinks_on_net if distance(centre(iterm.getInst()), origin) > TAP_REACH_UM * dbu]
+    if not far or len(far) == len(sinks_on_net):
+        continue
+    split = create_inst(TAP_MASTER, f"{PREFIX}split_{splits}", origin)
+    split_net = odb.dbNet_create(block, f"{PREFIX}splitnet_{splits}")
+    for iterm in far:
+        connect(iterm, split_net)
+    connect(split.findITerm("A"), net)
+    connect(split.findITerm("X"), split_net)
+    created[split.getName()] = split
+    splits += 1
+say(f"{splits} new nets split: their loads beyond {TAP_REACH_UM} um of the driver take a buffer beside it")
+
 
 # A net is dead when only antenna diodes remain on it. Its driver goes, with
 # the diodes, and the driver's inputs are tried in turn.
@@ -543,19 +616,53 @@ for name in swept:
 # Resets and scan enable of the new registers
 # -----------------------------------------------------------------------------
 
-# Each new register takes the reset of the nearest register of the release
-# whose reset pin shares its net in the patched netlist, and the scan enable
-# of the nearest scan register of the release.
+# The new registers take their reset through buffers of their own, one for
+# up to seven registers that lie within LEAF_REACH_UM of the first. Each
+# buffer reads the nearest net with room among the reset pins of the release
+# registers that share the new registers' reset in the patched netlist, a
+# leaf of the tree (a net that feeds only reset pins) while one has room, and
+# adds one pin to the release's tree. Hung on that tree directly, ten count
+# registers doubled the wires of its nets towards u_slice2/rst_n (net17157:
+# 115 to 228 um) and took that path from met to -0.407 ns in run eco1_exp2
+# after repair round 2. New registers also take the scan enable of the
+# nearest scan register of the release.
+def reset_leaf(net):
+    return all(iterm.getMTerm().getName() == "RESET_B" or iterm.getInst().getMaster().getName() == DIODE
+               for iterm in net.getITerms() if iterm.isInputSignal())
+
+
+reset_members = collections.defaultdict(list)
 for name in sorted(new_names):
-    inst = created[name]
-    reset = netlist.findInst(name).findITerm("RESET_B").getNet()
+    reset_members[netlist.findInst(name).findITerm("RESET_B").getNet().getName()].append(name)
+reset_buffers = 0
+for reset_name, members in sorted(reset_members.items()):
+    reset = netlist.findNet(reset_name)
     peers = [iterm.getInst().getName() for iterm in reset.getITerms()
              if iterm.getMTerm().getName() == "RESET_B" and iterm.getInst().getName() not in new_names]
     candidates = [block.findInst(peer).findITerm("RESET_B").getNet() for peer in peers if block.findInst(peer)]
     if not candidates:
-        fail(f"no release register shares the reset of {name}")
-    connect(inst.findITerm("RESET_B"), nearest_net(list({net.getName(): net for net in candidates}.values()),
-                                                   target[name]))
+        fail(f"no release register shares the reset {reset_name} of {members[0]}")
+    candidates = list({net.getName(): net for net in candidates}.values())
+    left = sorted(members, key=lambda name: (target[name][1], target[name][0], name))
+    while left:
+        seed = left.pop(0)
+        near = sorted((name for name in left if distance(target[name], target[seed]) <= LEAF_REACH_UM * dbu),
+                      key=lambda name: (distance(target[name], target[seed]), name))[:FANOUT - 2]
+        left = [name for name in left if name not in near]
+        group = [seed] + near
+        middle = (sum(target[name][0] for name in group) // len(group),
+                  sum(target[name][1] for name in group) // len(group))
+        source = nearest_net([net for net in candidates if reset_leaf(net) and loads(net) < FANOUT] or candidates,
+                             middle)
+        buffer = create_inst(TAP_MASTER, f"{PREFIX}reset_buf_{reset_buffers}", middle)
+        group_net = odb.dbNet_create(block, f"{PREFIX}reset_net_{reset_buffers}")
+        connect(buffer.findITerm("A"), source)
+        connect(buffer.findITerm("X"), group_net)
+        created[buffer.getName()] = buffer
+        for name in group:
+            connect(created[name].findITerm("RESET_B"), group_net)
+        say(f"  reset buffer {buffer.getName()} on {source.getName()} for {len(group)} registers")
+        reset_buffers += 1
 
 scan_registers = [inst for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdf") and inst.getName() not in new_names]
