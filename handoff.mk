@@ -12,7 +12,7 @@ HANDOFF_SIGNOFF ?= bimini_cir_eco1
 HANDOFF_CHECKS  ?= build/checks_eco1
 level_dir        = $(if $(filter bimini_cir,$(1)),$(HANDOFF_TOP),build/$(1))
 
-.PHONY: handoff handoff-slice handoff-top signoff signoff-slice signoff-top
+.PHONY: handoff handoff-slice handoff-top signoff signoff-slice signoff-top top-layout
 
 # -----------------------------------------------------------------------------
 # Final files of a level
@@ -150,11 +150,19 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
 # The top is taken through its final stage. Its own views are hand-off views,
 # and sign-off reads the routed slice's views from the slice's views stage.
-# Release 1.0's top is signed off before the ECO starts from its final
-# database, and the project's checks then judge the ECO's layout.
-SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice \
-                 $(addprefix top-,$(filter-out views,$(STAGES))) signoff-top \
-                 eco-layout eco-signoff eco-checks
+# Release 1.0's top is signed off before the ECO's sign-off, and the
+# project's checks then judge the ECO's layout. A step written a+b runs a
+# and b side by side, since neither reads what the other writes: the slice's
+# sign-off beside the top's layout stages, and the 1.0 top's sign-off beside
+# the ECO layout. Each keeps its thread count, so their results are those of
+# the same steps run in turn.
+SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice+top-layout \
+                 signoff-top+eco-layout eco-signoff eco-checks
+
+top-layout:
+	@for stage in $(filter-out views,$(STAGES)); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-$$stage || exit 1; \
+	done
 
 # signoff exits 0 on SIGNOFF OPEN, so its last line is kept in a log beside
 # the run folder and shown again at the end. SIGNOFF_ARGS adds options, such
@@ -180,7 +188,14 @@ signoff:
 	@passed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff step $$step"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step \
+	  side=""; main=$$step; \
+	  case $$step in *+*) side=$${step%%+*}; main=$${step#*+};; esac; \
+	  if [ -n "$$side" ]; then \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$side & side_pid=$$!; \
+	  fi; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$main; main_rc=$$?; \
+	  side_rc=0; [ -z "$$side" ] || { wait $$side_pid; side_rc=$$?; }; \
+	  [ $$main_rc = 0 ] && [ $$side_rc = 0 ] \
 	    || { echo "signoff: $$step failed, passed before it:$$passed"; exit 1; }; \
 	  passed="$$passed $$step"; \
 	done; \
