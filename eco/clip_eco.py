@@ -820,13 +820,22 @@ tcl(f"detailed_placement {'-max_displacement {' + displacement + '}' if displace
 # detailed placement improver then swaps and moves the new cells alone to
 # shorten their nets (the same 18 nets: 1,037 um; all nets of new cells:
 # 190,582 to 167,785 um, nets over 300 um 95 to 68). The release's cells stay
-# locked, and the stage stops if any of them moved or turned.
+# locked, and the stage stops if any of them moved or turned. The buffers
+# beside release drivers and the split buffers stay locked too: the improver
+# had moved them towards their far loads (eco1_tap_41 to 145 um from
+# u_frame_ctrl.state[3]_reg), which put the long wire back on the driver's
+# net and took the release path to tap_store[50] from +0.164 ns to -0.058 ns
+# (run eco1_trial2, round 2).
 release_places = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in locked}
+beside = [inst for name, inst in sorted(created.items())
+          if name.startswith((f"{PREFIX}tap_", f"{PREFIX}split_"))]
+for inst in beside:
+    inst.setPlacementStatus("LOCKED")
 tcl("improve_placement -random_seed 1")
 for inst in locked:
     if (inst.getLocation(), inst.getOrient()) != release_places[inst.getName()]:
         fail(f"detailed placement moved {inst.getName()} of the release")
-for inst in locked:
+for inst in locked + beside:
     inst.setPlacementStatus("PLACED")
 tcl(f"check_placement -verbose -report_file_name {reports}/eco_patch_placement.rpt")
 

@@ -342,6 +342,17 @@ e7347ee     Release cells that repair resizes. A first try held them at their
 5a33d5d     The count's placement rule of 5aa0381 removed again (section 8.4).
 1393a66     A buffer beside a release net's driver for new loads farther than
             100 um (section 8.4).
+1b00191     Three rules of the patch step from the paths of section 8.6: a
+            new net with loads both within and beyond 100 um of its driver
+            takes the far ones through a buffer beside the driver; the new
+            registers take their reset through buffers of their own on
+            leaves of the reset tree; the cone gates move to the median of
+            the cells that they connect to (section 8.8).
+85ba2c8     ``make signoff`` runs the slice's sign-off beside the top's
+            layout stages, and release 1.0's top sign-off beside the ECO
+            layout (section 8.10).
+cc4bee1     The detailed placement improver on the new cells after their
+            legalization, with the release's cells locked (section 8.9).
 =========== ==================================================================
 
 8.2 Development run at e7347ee
@@ -546,11 +557,36 @@ endpoints.
 ``make -f eco/stage.mk THREADS=8 patch antenna repair`` with the patch step of
 1393a66 ran in the work tree of section 8.4 on the same start. The patch step
 added 865 cells, 153 of them buffers beside release drivers, with no
-placement failure, and rerouted 390 release nets and 712 new ones. Round 0
-read -6.638 ns at slow after extraction (TNS -89.784 ns), against -8.508 ns
-(TNS -185.415 ns) without the buffers in ``eco1_exp`` at six threads. Round 1
-rerouted 234 nets. This record was written during round 1, so whether the
-frame_ctrl paths of section 8.4 now meet was not seen.
+placement failure, and rerouted 390 release nets and 712 new ones. The run
+stopped during round 2; it was continued later from round 1's database
+(``ECO_REPAIR_START``, ``ECO_FIRST_ROUND=1``, same thread count), which may
+differ from an unbroken run, since the rounds then start from a database
+read back from disk. It was stopped after round 3 to free its threads for
+the trials of sections 8.8 and 8.9.
+
+===== ================================ ======================================
+Round Worst setup at slow (TNS)        Cells new or resized, nets rerouted
+===== ================================ ======================================
+0     -6.638 ns (-89.784 ns)           the patch as routed
+1     -1.979 ns (-12.387 ns)           121 cells, 234 nets
+2     -0.530 ns (-2.247 ns)            27 cells, 79 nets
+3     -0.409 ns (-0.932 ns)            not recorded (stopped)
+===== ================================ ======================================
+
+The frame_ctrl paths of section 8.4 meet from round 1 on. The paths left
+after rounds 1 and 2 were read with ``report_checks -sort_by_slack`` on each
+round's database and extraction:
+
+* The count's adder, ``clipped[1]_reg`` through 18 gates to
+  ``u_sample_spine.low_carry_reg`` (-1.979 ns, then -0.530 ns). Its first
+  stage, the synthesized buffer ``eco1__32084_``, drove the adder and the
+  record's beat-4 multiplexer 1,400 um east on one net: 2,043 um of wire,
+  0.406 pF on a buf_4 and 0.654 ns after round 1, still 0.532 pF on the
+  buf_8 of round 2.
+* ``u_core_west_reset.stage[1]_reg`` to ``u_slice2/rst_n``, a path of the
+  release, at -0.407 ns after round 2. Ten count registers had taken their
+  reset from the tree's nets on that path, whose wires grew from 232 to
+  440 um (net17162), 115 to 228 um (net17157) and 69 to 151 um (net17156).
 
 8.7 Project checks on the ``eco1_rel`` layout
 ---------------------------------------------
@@ -577,6 +613,89 @@ Block model and the rest    not reached
 
 The setup miss is the one that sign-off's slack check reports (section 8.5),
 and signoff/pending lists it under flat-timing.
+
+8.8 Patch rules of 1b00191 (``eco1_trial1``)
+--------------------------------------------
+
+Each rule answers one traced cause of section 8.6:
+
+* Split of new nets: where a new net has loads both within and beyond
+  100 um of its driver, the far ones take a buffer (sg13g2_buf_2) beside the
+  driver. 48 nets were split. The net of ``eco1__32084_``, the count bit 1
+  buffer, went from 2,725 um to 155 um HPWL in the placed database.
+* Reset buffers: the 48 new registers take their reset through 11 buffers
+  of their own, each for up to seven registers within 200 um, fed from the
+  nearest leaf of the reset tree (a net that feeds only reset pins) with
+  room. None of the new registers or buffers is on the four nets of the
+  ``u_slice2/rst_n`` path any more. Taking leaves without buffers was tried
+  first on the placed database and gave reset wires of up to 746 um, since
+  the near leaves were full.
+* Gate spread: each copied gate moves, 20 times over, to the median of the
+  cells that it connects to, with registers and release leaves held. All new
+  cells' nets: 191,193 to 187,307 um HPWL, nets over 300 um 117 to 95.
+
+The patch step added 903 cells (143 buffers beside release drivers, 48
+split buffers), then the 11 reset buffers, and swept 118 dead cells; the
+legalization moved the new cells 29.7 um on average. ``eco1_trial1`` ran
+``make -f eco/stage.mk THREADS=8 patch antenna repair`` with these rules on a
+copy of the development build (release 1.0's final database, same
+checksum), and was stopped during round 3:
+
+===== ================================ ======================================
+Round Worst setup at slow (TNS)        Cells new or resized, nets rerouted
+===== ================================ ======================================
+0     -5.553 ns (-41.489 ns)           the patch as routed
+1     -2.484 ns (-13.035 ns)           130 cells, 250 nets
+2     -0.890 ns (-2.764 ns)            30 cells, 72 nets
+===== ================================ ======================================
+
+The reset path and the split net were gone from the list; six endpoints were
+left, all on the count's adds. After round 2 the worst path ran from
+``clipped[1]_reg`` through the same 18 gates to ``low_carry_reg``: its last
+gate (``eco1__32113_``, nor3_2) sat 130 um from the register with 292 um of
+wire, 0.070 pF and 0.711 ns, and the cluster's nets were routed at up to
+2.8 times their HPWL (``eco1__11791_``: 453 um for 160 um). The legalizer had
+left the adder's cells in no order over about 70 by 150 um, where the patch
+took the bins from 60 to 65% to 92 to 100% of their area.
+
+8.9 The placement improver of cc4bee1 (``eco1_trial2``)
+-------------------------------------------------------
+
+Two ways to place the new cells were judged on the placed database before
+any routing, by the HPWL of the new cells' nets and of the 18 nets of the
+adder's critical path:
+
+=================================================== =========== ======= ========
+Placement of the new cells (patch step of 1b00191)  All nets    Over    Path
+                                                    (um)        300 um  (um)
+=================================================== =========== ======= ========
+Legalization alone (1b00191)                        190,582     95      1,806
+Global placement of the new cells, density 0.75     152,408     44      3,419
+Legalization with one site of padding               198,491     98      2,266
+Legalization, then the placement improver           167,785     68      1,037
+Same, without the gate spread                       171,851     69      1,019
+=================================================== =========== ======= ========
+
+The global placement (``global_placement -skip_initial_place -density
+0.75`` with the release locked), the padding and the variant without the gate
+spread were switches of a work copy, not committed. Global placement spread
+the adder over a wider area, and padding only spread it further. Commit cc4bee1 keeps the gate spread and runs
+``improve_placement -random_seed 1`` after the legalization, with the
+release's cells locked; the stage stops if any release cell moved or turned.
+That stop was seen to fail once: with the release's cells left unlocked for
+the improver, the stage stopped with "detailed placement moved _22529_ of the
+release". On the committed stage, no release cell moved or turned.
+
+``eco1_trial2`` ran ``make -f eco/stage.mk THREADS=8 patch antenna repair
+final`` with cc4bee1 on the same copy, then ``signoff run
+signoff/bimini_cir_eco1.toml`` with its own output folder:
+
+===== ================================ ======================================
+Round Worst setup at slow (TNS)        Cells new or resized, nets rerouted
+===== ================================ ======================================
+0     -5.219 ns (-9.302 ns)            the patch as routed
+1     -0.186 ns (-2.017 ns)            83 cells, 164 nets
+===== ================================ ======================================
 
 9 Open
 ======
