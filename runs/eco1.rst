@@ -350,9 +350,11 @@ e7347ee     Release cells that repair resizes. A first try held them at their
             the cells that they connect to (section 8.8).
 85ba2c8     ``make signoff`` runs the slice's sign-off beside the top's
             layout stages, and release 1.0's top sign-off beside the ECO
-            layout (section 8.10).
+            layout (section 8.11).
 cc4bee1     The detailed placement improver on the new cells after their
             legalization, with the release's cells locked (section 8.9).
+a6be0c2     The buffers beside release drivers and the split buffers stay
+            locked through the improver (section 8.9).
 =========== ==================================================================
 
 8.2 Development run at e7347ee
@@ -695,7 +697,51 @@ Round Worst setup at slow (TNS)        Cells new or resized, nets rerouted
 ===== ================================ ======================================
 0     -5.219 ns (-9.302 ns)            the patch as routed
 1     -0.186 ns (-2.017 ns)            83 cells, 164 nets
+2     -0.061 ns (-0.402 ns)            16 cells, 38 nets
 ===== ================================ ======================================
+
+After round 2 the count's adds met. The twelve worst endpoints were release
+paths of frame_ctrl: ``u_frame_ctrl.tap_read[0]_reg`` to
+``u_pulse_check.scaled_i[6]_reg`` (-0.061 ns) and
+``u_frame_ctrl.state[3]_reg`` to ``tap_store[*]`` (-0.058 ns at
+``tap_store[50]``, +0.164 ns in release 1.0). The improver had moved the
+buffers beside the release drivers towards their far loads:
+``eco1_tap_41`` sat at (2,834.4, 593.5) um, 145 um from
+``u_frame_ctrl.state[3]_reg``, whose net grew from 49 um (release 1.0) to
+170 um of wire, and ``eco1_tap_44`` on the inverter ``_44770_`` after it
+likewise (49 to 154 um). The run was stopped during round 3. Commit a6be0c2
+keeps those buffers and the split buffers locked through the improver; in
+its placed database both buffers are back beside their drivers, at
+(2,687.0, 582.1) and (2,716.3, 567.0) um, with all new cells' nets at
+174,155 um HPWL and the adder's 18 nets at 1,100 um.
+
+8.11 ``make signoff`` with steps side by side (``eco1_rel2``)
+-------------------------------------------------------------
+
+Since 85ba2c8, ``make signoff`` runs the slice's sign-off beside the top's
+layout stages, and the 1.0 top's sign-off beside the ECO layout; each keeps
+its thread count. One clean clone was made at 85ba2c8 with ``build/`` empty,
+and ``SIGNOFF_ARGS=--record make signoff THREADS=8`` started at 03:10 UTC
+(``eco1_rel2``):
+
+* slice stages through views, then ``signoff-slice+top-layout``: SIGNOFF PASS
+  cir_slice, 29 passed, at 03:44, while the top's stages ran on; the top's
+  final stage ended at about 05:00;
+* ``signoff-top+eco-layout``: SIGNOFF PASS bimini_cir, 30 passed, at 05:46
+  (its DRC 2,742 s), setup +0.059 ns, hold +0.039 ns, cell area
+  828,710 um2, power 169.64 mW; the top's ``6_final.odb`` has the SHA-256
+  of ``eco/release_1_0.txt``;
+* the ECO layout of that clone ran the patch step of 1b00191, which
+  ``eco1_trial1`` had already shown to miss setup (section 8.8), so it was
+  stopped during its patch step; ``make signoff`` then reported
+  ``signoff-top+eco-layout failed``, as it must when either side fails.
+
+Both levels' sign-off results equal those of ``release_1_0`` and
+``eco1_rel``. The ECO layout started 1 h 50 min into the run, with the top's
+final stage, where in ``eco1_rel`` it waited for the top's sign-off, 2 h
+9 min into the run (section 8.3). Both runs shared the machine with
+development runs at eight threads, so these times are not a measure of the
+steps alone.
 
 9 Open
 ======
