@@ -295,12 +295,16 @@ while 1 {
   # Electrical
   repair_design -slew_margin 30 -cap_margin 30 -verbose
 
-  # Setup, by sizing alone in the later rounds
+  # Setup, by sizing alone in the later rounds. No round swaps pins: a swap
+  # moves a net onto another pin of its gate while the incremental global
+  # route keeps the old one, and the next repair_design then failed on
+  # building that net's tree from the global routes (RSZ-0074 on _03302_,
+  # 'found route to 1 pins, expected 5', round 3 of run eco1_trial3).
   if {$round >= $sizing_round} {
     repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap \
         -skip_buffer_removal -verbose
   } else {
-    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
   }
 
   # Shift hold, then functional hold
@@ -309,7 +313,7 @@ while 1 {
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
   sta::set_cmd_scene [sta::find_scene slow]
   repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
-  repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_pin_swap -skip_buffer_removal -verbose
 
   # Legalization of the new and resized cells, with the rest held
   set changed {}
