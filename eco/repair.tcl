@@ -174,8 +174,12 @@ set sizing_round 4
 # A release cell that repair resizes stays where it is: the [frozen] check
 # counts every moved cell of the release (13 in the first ECO run, where
 # the legalization was free to move the 20 resized ones). A resized cell
-# whose new outline overlaps a release neighbour or leaves its row goes
-# back to its release master. Repair cannot be told to leave the release
+# whose new outline overlaps any neighbour or a macro, or leaves its row,
+# goes back to its release master. Neighbours of the ECO count too: a check
+# against the release's cells alone kept an upsized release buffer over an
+# antenna diode and a buffer of earlier rounds, and the legalization's check
+# then stopped round 3 of run eco1_trial4 (DPL-0033: wire20835, buf_16, over
+# ANTENNA_341 and wire21853). Repair cannot be told to leave the release
 # cells' sizes alone: dont_touch on them also stops it from buffering any
 # net that they load (RSZ-3006). The names, masters and places come from
 # the stage's start database.
@@ -196,14 +200,13 @@ proc place_resized_release_cells {} {
   set macros {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::release_cells $name]} continue
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
       lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       continue
     }
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
-    if {[dict get $::release_cells $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $::release_cells $name] && [dict get $::release_cells $name] ne [[$inst getMaster] getName]} {
       lappend resized $inst
     }
   }

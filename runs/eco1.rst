@@ -355,6 +355,7 @@ cc4bee1     The detailed placement improver on the new cells after their
             legalization, with the release's cells locked (section 8.9).
 a6be0c2     The buffers beside release drivers and the split buffers stay
             locked through the improver (section 8.9).
+8f12219     The repair rounds skip pin swaps (section 8.10).
 =========== ==================================================================
 
 8.2 Development run at e7347ee
@@ -714,6 +715,37 @@ keeps those buffers and the split buffers locked through the improver; in
 its placed database both buffers are back beside their drivers, at
 (2,687.0, 582.1) and (2,716.3, 567.0) um, with all new cells' nets at
 174,155 um HPWL and the adder's 18 nets at 1,100 um.
+
+8.10 Trials of a6be0c2 and 8f12219 (``eco1_trial3``, ``eco1_trial4``)
+---------------------------------------------------------------------
+
+``eco1_trial3`` ran ``make -f eco/stage.mk THREADS=8 patch antenna repair
+final`` with a6be0c2 on a second copy of the development build (same start
+checksum). The patch step added the same 903 cells and 11 reset buffers,
+moved the new cells 39.3 um on average from their targets, and rerouted 372
+release nets and 712 new ones.
+
+===== ================================ ======================================
+Round Worst setup at slow (TNS)        Cells new or resized, nets rerouted
+===== ================================ ======================================
+0     -2.507 ns (-5.718 ns)            the patch as routed
+1     -0.119 ns (-0.294 ns)            90 cells, 168 nets; 4 release cells
+                                       resized, 2 kept, 2 restored
+2     -0.071 ns (-0.124 ns)            7 cells, 20 nets; 5 resized, 2 kept,
+                                       3 restored
+===== ================================ ======================================
+
+Round 3's setup repair reached +0.034 ns on its estimates, and then its
+shift-mode ``repair_design`` stopped the stage: ``[ERROR RSZ-0074] Failed to
+build tree from global routes for pin '_43558_/Y' and net '_03302_' ...
+found route to 1 pins, expected 5``. The setup repair before it had swapped
+the pins of one gate, as it had in rounds 1 and 2; a swap puts a net on
+another pin of its gate while the incremental global route keeps the old
+pin. Commit 8f12219 has every round's setup repair skip pin swaps.
+
+``eco1_trial4`` ran ``make -f eco/stage.mk THREADS=8 repair final`` with
+8f12219 on the routed patch of ``eco1_trial3`` (the patch step is the same
+in both commits), then ``signoff run signoff/bimini_cir_eco1.toml``.
 
 8.11 ``make signoff`` with steps side by side (``eco1_rel2``)
 -------------------------------------------------------------
