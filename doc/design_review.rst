@@ -365,7 +365,7 @@ review's rows are below.
      - The ECO stage's start step in ``make signoff`` (``make eco-start``);
        the clean-checkout run of release 1.1 compares the rebuilt database
        with the record.
-     - passed: the stage refused a changed start database (one byte appended) and accepted release_1_0's (eco1_dev); in a clean checkout, make signoff rebuilt the top's final database with the recorded SHA-256, and the stage accepted it (eco1_rel, runs/eco1.rst section 8.3); the release run of 1.1 itself is still to come
+     - passed: the stage refused a changed start database (one byte appended) and accepted release_1_0's (eco1_dev); in a clean checkout, make signoff rebuilt the top's final database with the recorded SHA-256, and the stage accepted it (eco1_rel, runs/eco1.rst section 8.3), and again at 85ba2c8 with the sign-off steps side by side (eco1_rel2, section 8.11); the release run of 1.1 itself is still to come
    * - DR-28
      - No step connects or balances the clocks of the new registers. Hung on
        a new buffer at the west tap they would miss the branch's 2 ns of

@@ -300,15 +300,24 @@ while 1 {
 
   # Setup, by sizing alone in the later rounds. No round swaps pins: a swap
   # moves a net onto another pin of its gate while the incremental global
-  # route keeps the old one, and the next repair_design then failed on
-  # building that net's tree from the global routes (RSZ-0074 on _03302_,
-  # 'found route to 1 pins, expected 5', round 3 of run eco1_trial3).
+  # route keeps the old one. It was the first suspect of the RSZ-0074 stop
+  # below, which then came without any swap, so skipping swaps alone does
+  # not prevent that stop.
   if {$round >= $sizing_round} {
     repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap \
         -skip_buffer_removal -verbose
   } else {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
   }
+
+  # The setup repair's changes go into the global routes before the next
+  # repair_design builds net trees from them. Without this, the shift-mode
+  # repair_design stopped on a net whose global route no longer reached its
+  # pins (RSZ-0074 on _03302_: round 3 of run eco1_trial3, round 5 of run
+  # eco1_trial4, the latter after sizing and one buffer, with no pin swap).
+  global_route -end_incremental
+  global_route -start_incremental
+  est::set_parasitics_src placement
 
   # Shift hold, then functional hold
   sta::set_cmd_scene [sta::find_scene slow_shift]

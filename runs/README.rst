@@ -77,4 +77,10 @@ eco1_dev2                e7347ee  bimini_cir     eco       -2.976    -74.691   +
 eco1_rel                 e7347ee  both           signoff   +0.059    0.000     +0.039     0      0           828,709
 eco1_rel                 5aa0381  bimini_cir     signoff   -2.613    -46.57    +0.048     0      0           833,250
 eco1_exp                 5a33d5d  bimini_cir     eco       -0.690    -64.276   +0.197     n/a    n/a         n/a
+eco1_exp2                1393a66  bimini_cir     eco       -0.409    -0.932    n/a        n/a    n/a         n/a
+eco1_trial1              1b00191  bimini_cir     eco       -0.890    -2.764    n/a        n/a    n/a         n/a
+eco1_trial2              cc4bee1  bimini_cir     eco       -0.061    -0.402    n/a        n/a    n/a         n/a
+eco1_trial3              a6be0c2  bimini_cir     eco       -0.071    -0.124    n/a        n/a    n/a         n/a
+eco1_trial4              70ed80a  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
+eco1_rel2                85ba2c8  both           signoff   +0.059    0.000     +0.039     0      0           828,710
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -745,7 +745,46 @@ pin. Commit 8f12219 has every round's setup repair skip pin swaps.
 
 ``eco1_trial4`` ran ``make -f eco/stage.mk THREADS=8 repair final`` with
 8f12219 on the routed patch of ``eco1_trial3`` (the patch step is the same
-in both commits), then ``signoff run signoff/bimini_cir_eco1.toml``.
+in both commits). Its round 3 stopped in the legalization's check
+(``DPL-0033``): the round had upsized the release buffer ``wire20835`` to
+buf_16 and kept it in place over ``ANTENNA_341`` and ``wire21853``, two
+cells of earlier rounds, since the fit test looked at release cells only.
+Commit 70ed80a tests the fit against every cell. The rounds' decisions up
+to round 2 do not depend on that test (no kept cell overlapped an ECO cell,
+or round 1 or 2 would have stopped the same way), so the run was continued
+from round 2's database with 70ed80a (``ECO_REPAIR_START``,
+``ECO_FIRST_ROUND=2``). Its round 5 then stopped on the same
+``RSZ-0074`` as ``eco1_trial3``, on the same net ``_03302_``, in the
+shift-mode ``repair_design`` after a setup repair that sized two cells and
+inserted one buffer, without any pin swap. So the stale global route comes
+from the setup repair's changes in general, not from pin swaps alone, and
+8f12219 does not remove the cause; the committed stage still stops there.
+
+===== ================================ ======================================
+Round Worst setup at slow (TNS)        Cells new or resized, nets rerouted
+===== ================================ ======================================
+0     -2.507 ns (-5.718 ns)            the patch as routed
+1     +0.001 ns (0)                    93 cells, 172 nets; 5 release cells
+                                       resized, 2 kept, 3 restored
+2     -0.060 ns (-0.103 ns)            7 cells, 18 nets; 6 resized, 2 kept,
+                                       4 restored
+3     -0.060 ns (-0.103 ns)            8 cells, 18 nets (continued run)
+4     +0.008 ns (0)                    4 cells, 12 nets, sizing only; every
+                                       scene's setup and hold positive: hold
+                                       +0.208 ns slow, +0.061 ns fast,
+                                       shift +0.158 / +0.060 ns
+5     stopped (RSZ-0074)
+===== ================================ ======================================
+
+After round 2 the worst paths were release paths of frame_ctrl into
+pulse_check (``u_frame_ctrl.tap_read[0]_reg`` to
+``u_pulse_check.scaled_i[6]_reg``, +0.070 ns in the report of release 1.0's ECO stage), on
+which the patch had put a copied record gate and a buffer beside the driver
+(``place16408``'s net: 10 to 31 um of wire, 0.013 to 0.020 pF). Round 4's
+sizing met them. The layout of round 4 was then taken through the final
+stage (``ECO_REPAIR_START`` at round 4's database, ``ECO_FIRST_ROUND=4``,
+``ECO_REPAIR_ROUNDS=4``: extraction and reports only) and signed off with
+``signoff run signoff/bimini_cir_eco1.toml`` in its own output folder.
 
 8.11 ``make signoff`` with steps side by side (``eco1_rel2``)
 -------------------------------------------------------------
@@ -778,20 +817,20 @@ steps alone.
 9 Open
 ======
 
-* No ECO layout meets setup, so release 1.1 is not cut and no run of it has
-  a ``--record`` row. The clean-checkout layout of this record (``eco1_rel``)
-  was made with a placement rule that 5a33d5d removed again, and was cut after
-  repair round 2.
-* The 16-flag sum (clipped_s2 to clipped_s3) and the count are mapped as
-  chains of 17 to 23 cells, which fit the period only where their cells sit
-  close. Their cells spread where the west column's rows are 60 to 80% full.
-* The setup repair of the rounds does not buffer, so a long new wire on an
-  existing net stays on its paths unless the patch step buffers it (1393a66,
-  tried on the patch step only when this record was written).
-* The goals of cells removed (683 against 200) and nets rerouted (4,114
-  against 2,500) are missed, since the goals predate the stage's removal of
-  565 hold cells (R1). They are kept as set and listed in signoff/pending.
+* Release 1.1 is not cut, and no run of the ECO has a ``--record`` row.
+* The committed repair rounds stop on ``RSZ-0074`` when a setup repair has
+  left a stale global route for the shift-mode ``repair_design`` (round 3
+  of ``eco1_trial3``, round 5 of ``eco1_trial4``), so the stage does not yet
+  run its six rounds through. ``eco1_trial4`` met setup at rounds 1 and 4;
+  its round-4 layout was signed off by hand from the round-4 database
+  (section 8.10), which a release run cannot do.
+* The goals of cells removed (683 against 200 in ``eco1_rel``) and nets
+  rerouted (4,114 against 2,500) are missed, since the goals predate the
+  stage's removal of 565 hold cells (R1). They are kept as set and listed in
+  signoff/pending.
 * The RTL check still fails on the ECO's final netlist (tool row in
   signoff/pending).
+* The project's checks have not run on an ECO layout of the current patch
+  step; the last ones ran on ``eco1_rel`` (section 8.7).
 * smp_clk's skew growth on the first development layout and the IR check's
   wire resistances, as in README.
