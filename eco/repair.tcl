@@ -262,6 +262,29 @@ proc place_resized_release_cells {} {
   return $names
 }
 
+# Whether every scene's setup and hold slack is at least zero on the round's
+# extraction
+proc timing_met {} {
+  foreach scene $::scenes {
+    foreach check {max min} {
+      if {[sta::worst_slack -scene $scene -$check] < 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The last round whose layout meets setup and hold in every scene is kept
+# aside, database and extraction. The rounds can give such a layout up: a
+# later round upsizes a release cell on a path that has met, the cell does
+# not fit at its place and gets its release master again, and the path
+# misses (eco1_trial4: rounds 1 and 4 met, rounds 2, 3 and 5 read -0.060 ns
+# on u_frame_ctrl.tap_read[0] to u_pulse_check.scaled_i[6]). If the last
+# round misses where an earlier one met, the stage passes the met one on.
+set met_round -1
+set met_root $results/5_3_eco_met
+
 set scan_referenced 0
 set repaired 0
 while 1 {
@@ -275,6 +298,15 @@ while 1 {
   # A layout without the skew trim always gets a round, which carries it.
   # insert_buffer appends a number to the name that it is given.
   set trimmed [llength [get_cells -quiet eco_skew_slice3*]]
+  set last_met [expr {$trimmed && [timing_met]}]
+  if {$last_met} {
+    file copy -force $database $met_root.odb
+    foreach corner {slow fast} {
+      file copy -force $results/5_3_eco_$corner.spef ${met_root}_$corner.spef
+    }
+    set met_round $round
+    puts "eco repair round $round meets setup and hold in every scene, kept as $met_root.odb"
+  }
   if {$round == $rounds || ([violations] == 0 && $trimmed)} break
   incr round
 
@@ -394,6 +426,22 @@ while 1 {
 }
 if {!$repaired} {
   write_db $results/5_3_eco.odb
+}
+
+# The met round's layout replaces the last round's where the last misses. The
+# reports below are then of the last round, and the kept round's slacks are
+# those of its own table.
+if {!$last_met && $met_round >= 0} {
+  file copy -force $met_root.odb $results/5_3_eco.odb
+  foreach corner {slow fast} {
+    file copy -force ${met_root}_$corner.spef $results/5_3_eco_$corner.spef
+  }
+  puts "eco repair: round $round misses, so the stage passes on round $met_round's layout\
+        (slacks in eco_repair_slack_round$met_round.rpt); the reports below are of round $round"
+} elseif {$last_met} {
+  puts "eco repair: round $round meets setup and hold in every scene and is passed on"
+} else {
+  puts "eco repair: no round met setup and hold in every scene; round $round is passed on"
 }
 
 # -----------------------------------------------------------------------------
