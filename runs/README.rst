@@ -83,4 +83,5 @@ eco1_trial2              cc4bee1  bimini_cir     eco       -0.061    -0.402    n
 eco1_trial3              a6be0c2  bimini_cir     eco       -0.071    -0.124    n/a        n/a    n/a         n/a
 eco1_trial4              70ed80a  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 eco1_rel2                85ba2c8  both           signoff   +0.059    0.000     +0.039     0      0           828,710
+eco1_keep_test           7c409c9  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
