@@ -285,6 +285,39 @@ proc timing_met {} {
 set met_round -1
 set met_root $results/5_3_eco_met
 
+# Legalization of the cells that are new or resized since the masters were
+# listed (a dict of instance name to master name), with every other cell
+# held. A resized release cell stays where it is or gets its release master
+# again (above). Returns the names of the new and resized cells.
+proc legalize_changed {masters} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  set free [dict create]
+  foreach name $changed {
+    dict set free $name 1
+  }
+  foreach name [place_resized_release_cells] {
+    dict unset free $name
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement [split $::env(DPL_MAX_DISPLACEMENT)]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
 set scan_referenced 0
 set repaired 0
 while 1 {
@@ -347,6 +380,12 @@ while 1 {
   # repair_design stopped on a net whose global route no longer reached its
   # pins (RSZ-0074 on _03302_: round 3 of run eco1_trial3, round 5 of run
   # eco1_trial4, the latter after sizing and one buffer, with no pin swap).
+  # The new and resized cells are legalized first: the global router finds
+  # pin access for each new cell, and a buffer that repair had left where
+  # it overlapped other cells had none (DRT-0073 on rebuffer21902/A, round 2
+  # of run eco1_prev7). The round's last legalization below takes them all
+  # again, with the hold repair's cells.
+  legalize_changed $masters
   global_route -end_incremental
   global_route -start_incremental
   est::set_parasitics_src placement
@@ -360,30 +399,7 @@ while 1 {
   repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_pin_swap -skip_buffer_removal -verbose
 
   # Legalization of the new and resized cells, with the rest held
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $name
-    }
-  }
-  set free [dict create]
-  foreach name $changed {
-    dict set free $name 1
-  }
-  foreach name [place_resized_release_cells] {
-    dict unset free $name
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement -max_displacement [split $::env(DPL_MAX_DISPLACEMENT)]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set changed [legalize_changed $masters]
   check_placement -verbose -report_file_name $reports/eco_repair_placement.rpt
   puts "eco repair round $round: [llength $changed] cells new or resized"
 
