@@ -103,9 +103,45 @@ proc violations {} {
   set file $::reports/eco_repair_electrical.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $::scenes > $file
   set channel [open $file]
-  incr count [regexp -all {VIOLATED} [read $channel]]
+  set text [read $channel]
   close $channel
+  incr count [regexp -all {VIOLATED} $text]
+  incr count -[diode_fanouts $text]
   return $count
+}
+
+# Fanout violators whose loads are within the limit without their antenna
+# diodes, counted as sign-off's electrical check counts them (diodes count as
+# capacitance, not as fanout). OpenSTA counts the diodes, and a release clock
+# leaf with eight registers and a diode (clkbuf_leaf_35_spine_clk in every
+# round of eco1_trial4) kept the rounds from ending once timing was met.
+# Every other violator line, and any that cannot be read, still counts.
+proc diode_fanouts {text} {
+  set excused 0
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {$section ne "fanout" || ![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line -> name limit fanout]} continue
+    if {[string first / $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} {
+      puts "eco repair: $name drives $fanout loads with its antenna diodes and $loads without, within $limit"
+      incr excused
+    }
+  }
+  return $excused
 }
 
 # The scan ports' budgets count from the register clock pin whose scan_clk
