@@ -84,4 +84,6 @@ eco1_trial3              a6be0c2  bimini_cir     eco       -0.071    -0.124    n
 eco1_trial4              70ed80a  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 eco1_rel2                85ba2c8  both           signoff   +0.059    0.000     +0.039     0      0           828,710
 eco1_keep_test           7c409c9  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
+eco1_prev7               7c409c9  bimini_cir     eco       -0.044    -0.044    +0.209     n/a    n/a         n/a
+eco1_diode9              7d55481  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
