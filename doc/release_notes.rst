@@ -157,10 +157,14 @@ Release 1.1 adds CLIPPED and the CLIP flag to the frame record (interface
 datasheet, section 5.4) as an ECO on release 1.0's final top database, and
 folds in the review findings on release 1.0: the crossing's hold cells, the
 core_clk skew, the weak VSS rail, antenna figures in both abstracts, and
-shift-mode timing models. It is not cut. The development run of the ECO
-(``runs/eco1.rst``) misses setup at slow by 0.380 ns on the count's own add,
-and its sign-off lists that and three more items in signoff/pending. The
-release will be cut from one clean-checkout ``make signoff`` with
-``--record`` and ``make handoff``, which now also applies the ECO, signs off
+shift-mode timing models. It is not cut. In development runs the ECO stage
+now meets setup and hold in every scene (``eco1_prev8``: +0.013 ns at slow
+after round 2; ``runs/eco1.rst``, section 8.13), and the layout of an earlier
+run passed sign-off's slack check at every corner (``eco1_trial4``, section
+8.10). The release will be cut from one clean-checkout ``make signoff`` with
+``--record`` and ``make handoff``, which also applies the ECO, signs off
 ``bimini_cir_eco1``, runs the checks on the ECO layout and hands off its top
-with the new abstracts and models.
+with the new abstracts and models. signoff/pending lists the items that such
+a sign-off is expected to leave open: the RTL check on the ECO's final
+netlist (a row of the tool's), and the goals of cells removed and nets
+rerouted, which predate the removal of the crossing's hold cells.
