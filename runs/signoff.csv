@@ -18,6 +18,25 @@ bimini_cir,setup_slack_ns,0.059115
 bimini_cir,synth_cells,30062
 bimini_cir,timed_endpoints,37627
 bimini_cir,wire_length_um,3.72708e+06
+bimini_cir_eco1,bench_cycles,21603
+bimini_cir_eco1,bench_idle_end_ns,48002.5
+bimini_cir_eco1,bench_idle_start_ns,8002.5
+bimini_cir_eco1,bench_input_rate_pct,100
+bimini_cir_eco1,bench_workload_end_ns,152302
+bimini_cir_eco1,bench_workload_start_ns,6002.5
+bimini_cir_eco1,cell_area_um2,831489
+bimini_cir_eco1,core_area_um2,7.20278e+06
+bimini_cir_eco1,die_area_um2,7.53298e+06
+bimini_cir_eco1,excepted_endpoints,1380
+bimini_cir_eco1,exceptions,20
+bimini_cir_eco1,hold_slack_ns,0.050261
+bimini_cir_eco1,max_delays_ns,5
+bimini_cir_eco1,period_ns,7.1428
+bimini_cir_eco1,power_mw,169.891
+bimini_cir_eco1,setup_slack_ns,0.012994
+bimini_cir_eco1,synth_cells,30217
+bimini_cir_eco1,timed_endpoints,37867
+bimini_cir_eco1,wire_length_um,3.88996e+06
 cir_slice,bench_cycles,21603
 cir_slice,bench_idle_end_ns,48002.5
 cir_slice,bench_idle_start_ns,8002.5
