@@ -365,7 +365,7 @@ review's rows are below.
      - The ECO stage's start step in ``make signoff`` (``make eco-start``);
        the clean-checkout run of release 1.1 compares the rebuilt database
        with the record.
-     - passed: the stage refused a changed start database (one byte appended) and accepted release_1_0's (eco1_dev); in a clean checkout, make signoff rebuilt the top's final database with the recorded SHA-256, and the stage accepted it (eco1_rel, runs/eco1.rst section 8.3), and again at 85ba2c8 with the sign-off steps side by side (eco1_rel2, section 8.11); the release run of 1.1 itself is still to come
+     - passed: the stage refused a changed start database (one byte appended) and accepted release_1_0's (eco1_dev); in a clean checkout, make signoff rebuilt the top's final database with the recorded SHA-256, and the stage accepted it (eco1_rel, runs/eco1.rst section 8.3), and again at 85ba2c8 with the sign-off steps side by side (eco1_rel2, section 8.11), and in the release run of 1.1 (release_1_1, runs/release_1_1.rst), whose ECO stage accepted it
    * - DR-28
      - No step connects or balances the clocks of the new registers. Hung on
        a new buffer at the west tap they would miss the branch's 2 ns of
@@ -378,7 +378,7 @@ review's rows are below.
        that it touched. The clock tree check runs again on the ECO layout.
      - The project's clock tree and offset checks and sign-off's clock and
        skew checks on the ECO layout.
-     - passed on the development layout: 48 registers on 1 leaf with room and 6 leaves copied from siblings, every clock net at fanout 8 or less after a register moved off a leaf that antenna repair took to nine; core_clk skew 0.616 ns with every sink in the main group, no offsets; sign-off's clock check passes (eco1_dev); in the clean-checkout layout eco1_rel, 4 registers on leaves with room and 44 on 8 new leaves, and sign-off's clock check passes, 13 of 13 (its project clock checks had not run when recorded)
+     - passed on the development layout: 48 registers on 1 leaf with room and 6 leaves copied from siblings, every clock net at fanout 8 or less after a register moved off a leaf that antenna repair took to nine; core_clk skew 0.616 ns with every sink in the main group, no offsets; sign-off's clock check passes (eco1_dev); in the clean-checkout layout eco1_rel, 4 registers on leaves with room and 44 on 8 new leaves, and sign-off's clock check passes, 13 of 13 (its project clock checks had not run when recorded); in release_1_1, sign-off's clock check passes (13 of 13) and the project's clock tree and offset checks pass on the ECO layout, core_clk skew 0.632 ns, no offsets
    * - DR-29
      - The longest legal frame takes 458,744 words, so at most 7,339,904
        clipped values, below 2^23. A 24-bit saturating count could never
@@ -399,4 +399,4 @@ review's rows are below.
        metal-only feed (eco/vss_feed.py) before the new cells are placed.
      - The project's IR check on the ECO layout, with the segment's figure
        before and after.
-     - passed on the development layout: the segment's drop 15.82 mV (1.32% of 1.2 V, 1.47% of 1.08 V) before, 2.18 mV (0.18%, 0.20%) after; the top's worst VSS 8.07 mV (0.673%, 0.747%) at the next rail (make checks on eco1_dev)
+     - passed on the development layout: the segment's drop 15.82 mV (1.32% of 1.2 V, 1.47% of 1.08 V) before, 2.18 mV (0.18%, 0.20%) after; the top's worst VSS 8.07 mV (0.673%, 0.747%) at the next rail (make checks on eco1_dev); in release_1_1 the project's IR check passes with the top's worst VSS drop at 0.690% of 1.2 V

@@ -14,6 +14,6 @@ below.
    plan and where each is fixed and tested.
 4. `bimini-cir integration notes <integration.rst>`_, the hand-off views and
    what the chip needs to place, clock, reset and power the block.
-5. `bimini-cir 1.0 release notes <release_notes.rst>`_, a draft for release
-   1.0, which is not yet tagged, with its views, figures, known misses and
-   the commands that rebuild it.
+5. `bimini-cir release notes <release_notes.rst>`_, the notes of releases
+   1.0 and 1.1, with their views, figures, known misses and the commands
+   that rebuild them.

@@ -25,6 +25,19 @@ reset gate and its synchronizer beside the slices' reset pins, and gives that
 gate its own copy of the ``test_mode`` inverter. The slice's netlist is
 byte-identical to that of 3412b06.
 
+Release 1.1 changes the top by an ECO on release 1.0's final layout
+(``release_1_1``, ``runs/release_1_1.rst``): the frame record gains CLIPPED
+and the CLIP flag (interface datasheet, section 5.4), and the review findings
+on release 1.0 are folded in. Sign-off's ``[frozen]`` check finds the ports,
+pins, pin order and outline unchanged, so the block's placement, pin access,
+supply straps and slice are those of release 1.0. Its hand-off views are
+those of the ECO layout; the ECO's sign-off gives SIGNOFF OPEN (29 passed,
+setup +0.013 ns at slow, hold +0.050 ns at fast), open only the RTL check
+(the tool's row) and the ECO's goals of cells removed and nets rerouted
+(signoff/pending), and all 14 of the project's checks pass on it. The
+figures of the sections below are release 1.0's unless they name
+``release_1_1``; the release notes, section 6, list the ECO layout's.
+
 Every measured figure below names the run it comes from. The runs are listed
 in the table below, and a run on a new layout replaces them.
 

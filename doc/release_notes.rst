@@ -1,6 +1,9 @@
-============================
-bimini-cir 1.0 release notes
-============================
+=========================
+bimini-cir release notes
+=========================
+
+Sections 1 to 5 are the notes of release 1.0, and section 6 those of release
+1.1, which changes the top by an ECO on release 1.0's layout.
 
 Release 1.0 is commit 0ee69d3, whose message begins "Release 1.0". Its figures
 come from one run in a clean checkout of 8aa1674 (``release_1_0``): ``make
@@ -150,21 +153,95 @@ signoff`` goes on past an open level and prints each level's last line at the
 end. ``make handoff-slice`` and ``make handoff-top`` build the views of one
 level without the offset record.
 
-6 Release 1.1, in preparation
-=============================
+6 Release 1.1
+=============
 
-Release 1.1 adds CLIPPED and the CLIP flag to the frame record (interface
-datasheet, section 5.4) as an ECO on release 1.0's final top database, and
-folds in the review findings on release 1.0: the crossing's hold cells, the
-core_clk skew, the weak VSS rail, antenna figures in both abstracts, and
-shift-mode timing models. It is not cut. In development runs the ECO stage
-now meets setup and hold in every scene (``eco1_prev8``: +0.013 ns at slow
-after round 2; ``runs/eco1.rst``, section 8.13), and the layout of an earlier
-run passed sign-off's slack check at every corner (``eco1_trial4``, section
-8.10). The release will be cut from one clean-checkout ``make signoff`` with
-``--record`` and ``make handoff``, which also applies the ECO, signs off
-``bimini_cir_eco1``, runs the checks on the ECO layout and hands off its top
-with the new abstracts and models. signoff/pending lists the items that such
-a sign-off is expected to leave open: the RTL check on the ECO's final
-netlist (a row of the tool's), and the goals of cells removed and nets
-rerouted, which predate the removal of the crossing's hold cells.
+Release 1.1 is the commit whose message begins "Release 1.1" (tag
+``release-1.1``). Its figures come from one run in a clean checkout,
+``release_1_1`` (``runs/release_1_1.rst``): ``make signoff`` with sign-off's
+record, then ``make handoff``. The run made both levels of release 1.0 again
+from their sources (SIGNOFF PASS for both, the top's final database with
+release 1.0's checksum), applied the ECO to that database, and signed off
+and checked the ECO layout.
+
+6.1 Changes
+-----------
+
+* The frame record carries CLIPPED, the count of the frame's samples at
+  full scale, and the CLIP flag (interface datasheet, section 5.4). The RTL,
+  model and test changes are patches in ``eco/`` that the flow applies to a
+  copy; release 1.0's sources are unchanged.
+* The top's layout is release 1.0's with an ECO: 995 cells added, 683
+  removed (565 of them hold cells of the result crossing, which the review of
+  release 1.0 found were not needed), 2 release cells resized, none moved,
+  ports, pins, pin order and outline unchanged (sign-off's ``[frozen]``
+  check). The slice is unchanged.
+* The review findings on release 1.0 are folded into the ECO: core_clk's
+  skew trim, a metal-only feed of the weak VSS rail, antenna figures in both
+  abstracts, and shift-mode timing models with the block model check in both
+  modes (``runs/eco1.rst``, section 4).
+
+6.2 Sign-off
+------------
+
+The ECO layout gives SIGNOFF OPEN with 29 checks passed and two open, both
+listed in signoff/pending, so release 1.1 is released with them and is not
+SIGNOFF PASS:
+
+* the RTL check of the ECO's final netlist, a row of the tool's: it finds
+  3,463 registers different from the patched RTL, while in the same run
+  equiv proves the netlist equal to the patched synthesis, the RTL check
+  passes on that synthesis, and gate simulation passes every bench run on
+  the final netlist;
+* the ECO's goals of cells removed (683 against at most 200) and nets
+  rerouted (3,293 against at most 2,500), which were set before the ECO took
+  up the removal of the 565 hold cells.
+
+=================================== ================== ================================ ================
+Figure                              Limit              Measured, release_1_1            Source
+=================================== ================== ================================ ================
+Top setup, func, slow               >= 0               +0.013 ns                        sign-off
+Top hold, func, slow / fast         >= 0               +0.210 / +0.050 ns               sign-off
+Top setup, shift, slow              >= 0               +0.949 ns                        sign-off
+Top hold, shift, slow / fast        >= 0               +0.182 / +0.050 ns               sign-off
+Top recovery / removal, func        >= 0               +0.866 / +0.095 ns               sign-off
+Top slew, worst pin                 0.595 ns           0.584 ns at an SRAM's A_DIN[20]  sign-off
+Top fanout, worst pin               8                  8                                sign-off
+Flat setup / hold                   >= 0               +0.013 / +0.050 ns               checks
+Block power, sustained workload     none               169.9 mW at typical              sign-off
+Standard-cell area, top             none               831,489 um2                      sign-off
+DRC, LVS, antenna, routing          clean              clean                            sign-off
+=================================== ================== ================================ ================
+
+All 14 of the project's checks pass on the ECO layout (``make eco-checks``
+in ``release_1_1``): flat timing as above; slice models within 0.008 ns and
+block models within 0.010 ns of the flat layout, now in both modes; core_clk
+insertion 4.430 ns and skew 0.632 ns (0.784 ns in release 1.0), smp_clk
+2.553 / 0.549 ns, host_clk 1.740 / 0.181 ns, no scheduled offset; hold
+buffers 3.60% of the top's cells; armed-idle power 8.83% of the workload's;
+static IR drop on the top 0.958% VDD and 0.690% VSS (1.317% in release 1.0);
+slice utilization, channels, TopMetal2 spacing and clock slew as in release
+1.0. ``runs/release_1_1_figures.txt`` lists every figure of the run.
+
+6.3 Views
+---------
+
+``make handoff`` writes the same 22 views and three files as for release 1.0
+(section 2), the top's from the ECO layout, and, new in this release,
+shift-mode timing models of both levels (``lib/LEVEL_shift_CORNER.lib``)
+and antenna figures in both abstracts: 31 files with the manifest. The
+release's manifest is kept as ``runs/release_1_1_handoff_manifest.txt``.
+
+6.4 Known misses
+----------------
+
+* The two open sign-off items of section 6.2.
+* smp_clk's skew rose from 0.458 to 0.549 ns, though the ECO builds nothing
+  on that tree; the cause was not traced. It is within 0.8 ns.
+* The project's IR check solves the grid with the platform's wire
+  resistances (Metal1 1.37 ohm per square, Via1 to Via4 2 ohm) where the kit
+  gives 0.135 ohm and 20 ohm.
+* The ECO's repair rounds met a stale global route (``RSZ-0074``) in earlier
+  development runs; it was not seen again since 6d42112 and 0751422, which
+  does not show that it cannot recur (``runs/eco1.rst``, section 9).
+* The items of section 4 that the ECO does not change stay as listed there.

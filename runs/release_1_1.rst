@@ -33,9 +33,8 @@ Slice stages, synth to views        final 12:14, views 12:25
 ``eco-signoff``                     SIGNOFF OPEN bimini_cir_eco1: 29 passed; open:
                                     rtl, goals (both rows of signoff/pending); record
                                     written (19 figures)
-``eco-checks``                      running at 15:50: scan flush, four-state reset,
-                                    flat timing and model boundary had passed
-``make handoff``                    not yet run
+``eco-checks``                      14 of 14 checks pass (16:55)
+``make handoff``                    30 files and the manifest (16:54)
 =================================== ================================================
 
 2 The ECO stage
@@ -119,15 +118,53 @@ crossing's 565 hold cells; they are kept as set and stay open.
 4 Project checks on the ECO layout
 ----------------------------------
 
-``make eco-checks`` was still running when this was written. Its checks that
-had reported had passed: scan flush (slice 4 chains, 2,399 flops; top chains
-as in release 1.0 plus the ECO's registers), four-state reset (0 unknown
-control samples), flat timing (setup +0.013 ns at slow on core_clk, host_clk
-+0.389 ns, smp_clk +0.778 ns, shift +0.949 ns; hold +0.050 ns at fast in both
-modes) and the model boundary (slice models within 0.006 ns optimistic at
-slow). The block model check was writing its shift-mode views.
+``make eco-checks`` (``build/checks_eco1``) ran the project's 14 checks on the
+ECO's top with release 1.0's slice, on sign-off's netlists and parasitics.
+Every one passes:
+
+=========================== ================================ ================================
+Check                       release_1_0                      release_1_1 (ECO layout)
+=========================== ================================ ================================
+Scan flush                  pass                             pass: slice 4 chains, 2,399
+                                                             flops; top 8 chains
+Four-state reset            pass                             pass (patched RTL), 0 unknown
+                                                             control samples
+Flat timing                 setup +0.059, hold +0.038 ns     setup +0.013 ns (slow, core_clk),
+                                                             hold +0.050 ns (fast, both modes)
+Model boundary (slice)      +0.008 ns at most                0.008 ns at most, both modes
+                                                             and corners
+Block model                 func only, +0.002 ns at most     both modes, 0.004 ns at most at
+                                                             compared ports, 0.010 ns at the
+                                                             max-delay ports
+core_clk insertion / skew   4.444 / 0.784 ns                 4.430 / 0.632 ns
+smp_clk insertion / skew    2.462 / 0.458 ns                 2.553 / 0.549 ns
+host_clk insertion / skew   1.732 / 0.194 ns                 1.740 / 0.181 ns
+Scheduled offsets           none                             none
+Hold-buffer share           4.64 / 1.51 / 2.78%              3.60 / 1.51 / 2.36%
+(top / slice / block)
+Idle power                  8.81% (14.084 of 159.807 mW)     8.83% (14.132 of 160.067 mW)
+IR drop, top VDD / VSS      0.958 / 1.317%                   0.958 / 0.690%
+IR drop, slice VDD / VSS    0.950 / 0.212%                   0.950 / 0.212%
+Utilization, channels       51.74%, 26.46 um                 51.74%, 26.46 um
+TopMetal2, clock slew       pass                             pass
+=========================== ================================ ================================
+
+core_clk's skew is 0.632 ns after the ECO's skew trim (0.784 ns in release
+1.0, against 0.8 ns). smp_clk's skew rose from 0.458 to 0.549 ns and its
+insertion by 0.09 ns, although the ECO builds nothing on that tree, as on
+the first development layout (``runs/eco1.rst``, section 6); the cause was
+not traced. The top's VSS drop fell from 1.317% to 0.690% with the metal-only
+feed of the weak rail.
 
 5 Hand-off
 ----------
 
-Not yet run when this was written.
+``make handoff`` wrote the views of both levels from the slice's final
+database and the ECO's top (``build/eco1/bimini_cir``, final database SHA-256
+ba8a8f92fc8a0b91cfb618db21ccc57aeb25b2ea84cdaf499896b37385e9d711), with the
+offset record from the ECO layout's checks. Its manifest is kept as
+``runs/release_1_1_handoff_manifest.txt``; it names 6527e00 and lists the one
+file of the checkout that the run changed, ``runs/signoff.csv``, whose new
+rows (``bimini_cir_eco1``) the release commit carries. The layout picture
+``runs/bimini_cir_eco1_routed.png`` is the ECO's final stage view from this
+run.
