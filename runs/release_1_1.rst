@@ -33,7 +33,7 @@ Slice stages, synth to views        final 12:14, views 12:25
 ``eco-signoff``                     SIGNOFF OPEN bimini_cir_eco1: 29 passed; open:
                                     rtl, goals (both rows of signoff/pending); record
                                     written (19 figures)
-``eco-checks``                      14 of 14 checks pass (16:55)
+``eco-checks``                      14 of 14 checks pass (16:53)
 ``make handoff``                    30 files and the manifest (16:54)
 =================================== ================================================
 
