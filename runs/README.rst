@@ -85,6 +85,7 @@ eco1_trial4              70ed80a  bimini_cir     eco       +0.008    0.000     +
 eco1_rel2                85ba2c8  both           signoff   +0.059    0.000     +0.039     0      0           828,710
 eco1_keep_test           7c409c9  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 eco1_prev7               7c409c9  bimini_cir     eco       -0.044    -0.044    +0.209     n/a    n/a         n/a
+eco1_cont8               0751422  bimini_cir     eco       n/a       n/a       n/a        n/a    n/a         n/a
 eco1_diode9              7d55481  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 eco1_prev8               0751422  bimini_cir     eco       +0.013    0.000     +0.210     n/a    n/a         n/a
 release_1_1              6527e00  both           signoff   +0.013    0.000     +0.050     0      0           831,489
