@@ -801,6 +801,135 @@ connect(after.findITerm("SCD"), link)
 say(f"scan: {len(order)} registers between {first.getName()} and {after.getName()}")
 
 # -----------------------------------------------------------------------------
+# Register output names of the patched netlist
+# -----------------------------------------------------------------------------
+
+# Sign-off's RTL check pairs the RTL's registers with the layout's by name,
+# output nets included. Synthesis keeps the one-hot reset bit of the frame
+# part counter inverted in a numbered register and names only its inverse
+# (u_frame_ctrl.part[0]), and the release flow removed the buffer that carried
+# that name. Without it the check failed 3,463 registers of a layout that
+# equiv proves equal to the patched netlist (run rtl_control, passed in
+# rtl_part0 with the name back). Every such name of the patched netlist goes
+# onto a net of the layout that carries the same register at the same
+# polarity, one that a tool named or that this script copied.
+INVERTER = "sg13g2_inv_"
+MADE_UP = re.compile(r"_\d+_|net\d+")
+
+
+def carriers(net):
+    found = []
+    seen = set()
+    queue = collections.deque([(net, 0)])
+    while queue:
+        net, inverted = queue.popleft()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found.append((net, inverted))
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and master.startswith(PASSING + (INVERTER,)):
+                output = next(pin for pin in signal_iterms(iterm.getInst()) if pin.isOutputSignal())
+                queue.append((output.getNet(), inverted ^ master.startswith(INVERTER)))
+    return found
+
+
+# Numbered registers are paired by their cones: the leaves of the D cone and
+# the register D pins that the output reaches, each under its pair's label,
+# a few times over, so that the bits of a numbered counter come apart. Ports
+# are left out of the output side, because scan ends on scan_out in the
+# layout only. The layout keeps the release's numbers, because the check
+# ignores numbers and a renamed cell would count as removed and added.
+def storage_label(iterm, labels):
+    name = iterm.getInst().getName()
+    return f"{labels.get(name, name)}/{iterm.getMTerm().getName()}"
+
+
+def cone_label(inst, labels):
+    found = collections.Counter()
+    seen = set()
+    stack = [inst.findITerm("D").getNet()]
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        port = input_port(net)
+        source = driver(net)
+        if port is not None:
+            found[f"port {port.getName()}"] += 1
+        elif source is not None and is_storage(source.getInst()):
+            found[storage_label(source, labels)] += 1
+        elif source is not None:
+            stack += [iterm.getNet() for iterm in signal_iterms(source.getInst()) if iterm.isInputSignal()]
+    seen = set()
+    stack = [inst.findITerm("Q").getNet()]
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            load = iterm.getInst()
+            if is_register(load) and iterm.getMTerm().getName() == "D":
+                found[f"to {storage_label(iterm, labels)}"] += 1
+            elif not is_storage(load):
+                stack += [pin.getNet() for pin in signal_iterms(load) if pin.isOutputSignal()]
+    return (labels[inst.getName()], tuple(sorted(found.items())))
+
+
+numbered_sides = [[inst for inst in design.getInsts() if is_register(inst) and numbered(inst.getName())]
+                  for design in (netlist, block)]
+numbered_labels = [{inst.getName(): "numbered" for inst in side} for side in numbered_sides]
+for _ in range(64):
+    classes = {}
+    fresh = [{inst.getName(): classes.setdefault(cone_label(inst, side_labels), f"numbered {len(classes)}")
+              for inst in side} for side, side_labels in zip(numbered_sides, numbered_labels)]
+    settled = len(classes) == len(set(numbered_labels[0].values()) | set(numbered_labels[1].values()))
+    numbered_labels = fresh
+    if settled:
+        break
+members = collections.defaultdict(lambda: ([], []))
+for side, side_labels in enumerate(numbered_labels):
+    for name, label in side_labels.items():
+        members[label][side].append(name)
+release_number = {patched[0]: release[0] for patched, release in members.values()
+                  if len(patched) == 1 and len(release) == 1}
+say(f"{len(release_number)} of {len(numbered_sides[0])} numbered registers paired with the release's "
+    f"{len(numbered_sides[1])}")
+
+restored = 0
+for register in netlist.getInsts():
+    if not is_register(register) or register.findITerm("Q").getNet() is None:
+        continue
+    lost = [(net.getName(), inverted) for net, inverted in carriers(register.findITerm("Q").getNet())
+            if not MADE_UP.fullmatch(net.getName()) and block.findNet(net.getName()) is None]
+    if not lost:
+        continue
+    name = release_number.get(register.getName()) if numbered(register.getName()) else register.getName()
+    if name is None:
+        fail(f"{register.getName()} carries {lost[0][0]}, and no numbered register of the release has its cones")
+    release = block.findInst(name)
+    if release is None or not is_register(release):
+        fail(f"{register.getName()} carries {lost[0][0]}, and the release layout has no register {name}")
+    for wanted, inverted in lost:
+        spare = [net for net, polarity in carriers(release.findITerm("Q").getNet())
+                 if polarity == inverted and (MADE_UP.fullmatch(net.getName()) or net.getName() == PREFIX + wanted)]
+        if not spare:
+            fail(f"no net of the layout that a tool named carries {'~' * inverted}{name}/Q for {wanted}")
+        say(f"  {spare[0].getName()} renamed {wanted}: {'~' * inverted}{name}/Q, "
+            f"{'~' * inverted}{register.getName()}/Q of the patched netlist")
+        if spare[0].getName() in touched:
+            touched.discard(spare[0].getName())
+            touched.add(wanted)
+        spare[0].rename(wanted)
+        restored += 1
+say(f"{restored} register output names of the patched netlist put back")
+
+# -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
 
@@ -851,6 +980,17 @@ if os.environ.get("ECO_PLACE_ONLY") == "1":
 # Routing
 # -----------------------------------------------------------------------------
 
+with open(f"{reports}/eco_patch_nets.txt", "w") as listing:
+    listing.write("\n".join(sorted(touched)) + "\n")
+
+# The tracks beside the clock wires are held free while the new and changed
+# nets route, so that the clocks' coupling stays as in the start layout. The
+# changed nets' own places stay open, so the obstructions are made before
+# their wires go.
+tcl("source eco/read_modes.tcl")
+tcl("source eco/clock_keepoff.tcl")
+tcl(f"set listing [open {reports}/eco_patch_nets.txt]; set changed [split [string trim [read $listing]] \\n]; "
+    f"close $listing; create_clock_keepoff $changed {reports}/eco_patch_keepoff.rpt")
 rerouted = 0
 for name in sorted(touched):
     net = block.findNet(name)
@@ -858,29 +998,14 @@ for name in sorted(touched):
         odb.dbWire_destroy(net.getWire())
         rerouted += 1
 say(f"{rerouted} nets of the release rerouted, {len(new_nets)} new nets")
-with open(f"{reports}/eco_patch_nets.txt", "w") as listing:
-    listing.write("\n".join(sorted(touched)) + "\n")
-
-# -----------------------------------------------------------------------------
-# Hold cells of the result crossing
-# -----------------------------------------------------------------------------
-
-# Of the delay cells between the result FIFO's entries and res_tdata, only
-# the one per bit that every entry shares is needed, by scan_clk hold at the
-# fast corner (runs/eco1_r1_hold_cells.rst). The others go, and the nets
-# whose pins they changed are routed again.
-tcl("source eco/remove_hold_cells.tcl")
-tcl("set hold_changed [remove_hold_cells $hold_cells_removed]")
-tcl("foreach net $hold_changed { if {[$net getWire] ne \"NULL\"} { odb::dbWire_destroy [$net getWire] } }")
-say("hold cells of the result crossing removed: see eco/remove_hold_cells.tcl")
 
 congestion = ""
 if "GRT_CONGESTION_ITERATIONS" in os.environ:
     congestion = f"-congestion_iterations {os.environ['GRT_CONGESTION_ITERATIONS']} -allow_congestion"
 tcl(f"global_route -end_incremental -congestion_report_file {reports}/eco_patch_congestion.rpt {congestion}")
-tcl("destroy_hold_nets")
 end_iteration = os.environ.get("DRT_END_ITERATION")
 tcl(f"detailed_route -output_drc {reports}/eco_patch_route_drc.rpt -output_maze {results}/eco_patch_maze.log "
     f"-verbose 1 {'-droute_end_iter ' + end_iteration if end_iteration else ''}")
+tcl("remove_clock_keepoff")
 tcl(f"write_db {results}/eco_2_routed.odb")
 log.close()

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.mk : change 1 after release 1.0, as an ECO on its layout
+# eco.mk : review fixes and clipping count as ECOs
 # =============================================================================
 
 ECO         := build/eco1
@@ -33,12 +33,45 @@ eco-synth: $(ECO)/design.json
 	$(ECO_FLOW) RESULTS_DIR=$(ECO_TOP) RTL_FILES="$(ECO_RTL)" synth
 
 # -----------------------------------------------------------------------------
-# Layout
+# Layouts
 # -----------------------------------------------------------------------------
 
-# The stage starts from the release's final top database and refuses any
-# other (eco/release_1_0.txt). Its steps run in order on every call.
-ECO_STAGE := $(MAKE) --no-print-directory -f eco/stage.mk THREADS=$(THREADS)
+# Fix 1 starts from release 1.0's final top database and ECO 1 from fix 1's.
+# Each stage refuses any other start (eco/release_1_0.txt, eco/fix1.txt), and
+# its steps run in order on every call.
+FIX       := build/fix1
+FIX_TOP   := $(FIX)/bimini_cir
+FIX_STAGE := $(MAKE) --no-print-directory -f eco/stage.mk THREADS=$(THREADS) ECO_NAME=fix1
+ECO_STAGE := $(MAKE) --no-print-directory -f eco/stage.mk THREADS=$(THREADS) ECO_NAME=eco1
+
+.PHONY: fix1-inputs fix1-record fix1-start fix1-layout fix1-compare fix1-signoff fix1-checks
+
+# Fix 1's database is recorded from a development run, with a digest of every
+# file outside build/ that its stage read there (eco/fix1_inputs.txt). A
+# changed script or tool would rebuild another database, and ECO 1 would then
+# stop at its start hours into a release run, so the digest is compared first.
+fix1-inputs:
+	@grep -v '^#' eco/fix1_inputs.txt | sha256sum --check --quiet --strict \
+	  || { echo "fix1: a file that fix 1's stage reads differs from its record (eco/fix1_inputs.txt)"; exit 1; }
+	@echo "fix1: the $$(grep -cv '^#' eco/fix1_inputs.txt) files that fix 1's stage reads match eco/fix1_inputs.txt"
+
+# The recording run traces the files that the stage opens.
+fix1-record: build/cir_slice/views/cir_slice_antenna.lef
+	rm -rf $(FIX)
+	mkdir -p $(FIX)
+	strace -f -q -e trace=open,openat,execve -o $(FIX)/stage.trace $(FIX_STAGE) fix antenna repair final
+	python3 eco/record_inputs.py $(FIX)/stage.trace $(FIX_TOP)/6_final.odb eco/fix1_inputs.txt eco/fix1.txt
+
+fix1-start:
+	$(FIX_STAGE) start
+
+fix1-layout: build/cir_slice/views/cir_slice_antenna.lef
+	$(FIX_STAGE) fix antenna repair final
+
+fix1-compare:
+	@echo "$$(head -n 1 eco/fix1.txt | cut -d ' ' -f 1)  $(FIX_TOP)/6_final.odb" | sha256sum --check --status \
+	  || { echo "fix1: $(FIX_TOP)/6_final.odb differs from the database recorded in eco/fix1.txt"; exit 1; }
+	@echo "fix1: $(FIX_TOP)/6_final.odb is the database recorded in eco/fix1.txt"
 
 eco-start:
 	$(ECO_STAGE) start
@@ -49,6 +82,9 @@ eco-layout: eco-synth build/cir_slice/views/cir_slice_antenna.lef
 # -----------------------------------------------------------------------------
 # Sign-off and checks of the ECO layout
 # -----------------------------------------------------------------------------
+
+fix1-signoff:
+	$(call signoff_run,bimini_cir_fix1)
 
 eco-signoff:
 	$(call signoff_run,bimini_cir_eco1)
@@ -62,6 +98,15 @@ ECO_CHECKS := CHECKS_OUT=build/checks_eco1 TOP_DB=$(ECO_TOP)/6_final.odb TOP_NET
 
 eco-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# Fix 1's layout gets the clock, power, hold share and flat timing checks.
+# Idle power runs before IR, which reads its workload activity.
+FIX_CHECKS := CHECKS_OUT=build/checks_fix1 TOP_DB=$(FIX_TOP)/6_final.odb TOP_NETLIST=$(FIX_TOP)/6_final.v \
+              TOP_SPEF=$(FIX_TOP)/6_final.spef TOP_LAYOUT=$(FIX_TOP)/6_final.gds TOP_SIGNOFF=bimini_cir_fix1 \
+              CHECK_NAMES="clock-tree idle-power ir-drop hold-share flat-timing"
+
+fix1-checks:
+	$(MAKE) --no-print-directory checks $(FIX_CHECKS)
 
 # The ECO layout's own views, which the block model check reads, from the
 # flow's views stage with the layout stages marked old

@@ -54,6 +54,7 @@ set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env
 foreach {layers share} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $share
 }
+source eco/clock_keepoff.tcl
 set route_args [list -output_drc $reports/eco_repair_route_drc.rpt -verbose 1]
 if {[info exists ::env(DRT_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
@@ -456,6 +457,11 @@ while 1 {
     }
   }
   set rerouted [lsort -unique $rerouted]
+
+  # The tracks beside the clock wires stay free while the rerouted nets and
+  # the antenna repair route. The obstructions are made while the rerouted
+  # nets still hold their wires, which keeps those places open.
+  create_clock_keepoff $rerouted $reports/eco_repair_keepoff_round$round.rpt
   foreach name $rerouted {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -471,6 +477,7 @@ while 1 {
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_args
   }
+  remove_clock_keepoff
   check_antennas -report_file $reports/eco_repair_antennas.rpt
   set database $results/5_3_eco.odb
   write_db $database
