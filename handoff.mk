@@ -5,8 +5,8 @@
 HANDOFF := build/handoff
 CORNERS := slow typ fast
 
-# Release 1.1 hands off the ECO's top layout with the release's slice. Its
-# checks and its offset record come from the ECO layout's own runs.
+# Release 1.2 hands off ECO 1's top layout with the release's slice. Its
+# checks and its offset record come from that layout's own runs.
 HANDOFF_TOP     ?= build/eco1/bimini_cir
 HANDOFF_SIGNOFF ?= bimini_cir_eco1
 HANDOFF_CHECKS  ?= build/checks_eco1
@@ -150,14 +150,15 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
 # The top is taken through its final stage. Its own views are hand-off views,
 # and sign-off reads the routed slice's views from the slice's views stage.
-# Release 1.0's top is signed off before the ECO's sign-off, and the
-# project's checks then judge the ECO's layout. A step written a+b runs a
-# and b side by side, since neither reads what the other writes: the slice's
-# sign-off beside the top's layout stages, and the 1.0 top's sign-off beside
-# the ECO layout. Each keeps its thread count, so their results are those of
+# The files that fix 1's stage reads are compared with their record first,
+# so that a changed script stops the run at once. Release 1.0's top is then
+# signed off beside fix 1's stage, fix 1 beside ECO 1's stage, and ECO 1
+# beside fix 1's checks; the project's checks then judge ECO 1's layout. A
+# step written a+b runs a and b side by side, since neither reads what the
+# other writes. Each keeps its thread count, so their results are those of
 # the same steps run in turn.
-SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice+top-layout \
-                 signoff-top+eco-layout eco-signoff eco-checks
+SIGNOFF_STEPS := fix1-inputs $(addprefix slice-,$(STAGES)) signoff-slice+top-layout \
+                 signoff-top+fix1-layout fix1-compare fix1-signoff+eco-layout eco-signoff+fix1-checks eco-checks
 
 top-layout:
 	@for stage in $(filter-out views,$(STAGES)); do \
@@ -200,5 +201,5 @@ signoff:
 	  passed="$$passed $$step"; \
 	done; \
 	echo "signoff: every step passed:$$passed"
-	@for level in cir_slice bimini_cir bimini_cir_eco1; do \
+	@for level in cir_slice bimini_cir bimini_cir_fix1 bimini_cir_eco1; do \
 	  printf "%-16s %s\n" $$level "$$(tail -n 1 build/signoff/$$level.log)"; done

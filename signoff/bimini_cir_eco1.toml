@@ -1,5 +1,5 @@
 # ============================================================================
-# bimini_cir_eco1.toml : sign-off of the clipping count ECO on release 1.0
+# bimini_cir_eco1.toml : sign-off of the clipping count ECO on fix 1
 # ============================================================================
 
 include = "signoff/bimini_cir.limits.toml"
@@ -18,7 +18,7 @@ slice_lef   = "cir_slice_antenna.lef"
 # ----------------------------------------------------------------------------
 
 # The netlist of the patched RTL, from the release's synthesis script, and
-# the layout that the ECO stage made of the release's final database
+# the layout that the ECO stage made of fix 1's final database
 [files]
 synth = "build/eco1/bimini_cir/1_synth.v"
 odb   = "build/eco1/bimini_cir/6_final.odb"
@@ -28,11 +28,11 @@ gds   = "build/eco1/bimini_cir/6_final.gds"
 # Start and bounds of the change
 # ----------------------------------------------------------------------------
 
-# The ECO starts from release 1.0's final top database. The die, the core,
-# the ports and their pin shapes and order stay as released, so the block
-# still fits the chip's floorplan and wiring.
+# The ECO starts from fix 1's final top database. The die, the core, the
+# ports and their pin shapes and order stay as released, so the block still
+# fits the chip's floorplan and wiring.
 [frozen]
-start  = "build/bimini_cir/6_final.odb"
+start  = "build/fix1/bimini_cir/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the clipping count changes only logic inside the block, so the block's outline and pins stay as in release 1.0"
 
