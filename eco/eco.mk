@@ -59,6 +59,8 @@ fix1-inputs:
 fix1-record: build/cir_slice/views/cir_slice_antenna.lef
 	rm -rf $(FIX)
 	mkdir -p $(FIX)
+	git rev-parse --short HEAD > $(FIX)/stage.commit
+	test -z "$$(git status --porcelain)" || echo "+ uncommitted changes" >> $(FIX)/stage.commit
 	strace -f -q -e trace=open,openat,execve -o $(FIX)/stage.trace $(FIX_STAGE) fix antenna repair final
 	python3 eco/record_inputs.py $(FIX)/stage.trace $(FIX_TOP)/6_final.odb eco/fix1_inputs.txt eco/fix1.txt
 
