@@ -400,3 +400,91 @@ review's rows are below.
      - The project's IR check on the ECO layout, with the segment's figure
        before and after.
      - passed on the development layout: the segment's drop 15.82 mV (1.32% of 1.2 V, 1.47% of 1.08 V) before, 2.18 mV (0.18%, 0.20%) after; the top's worst VSS 8.07 mV (0.673%, 0.747%) at the next rail (make checks on eco1_dev); in release_1_1 the project's IR check passes with the top's worst VSS drop at 0.690% of 1.2 V
+
+6 Release 1.2
+=============
+
+Release 1.2 makes the review fixes and the clipping count of release 1.1 as
+two ECOs, fix 1 on release 1.0's final top database and ECO 1 on fix 1's,
+each with a sign-off configuration and goals of its own. Its plan was
+reviewed in the same way before any work on it, and the review's rows are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 21 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-31
+     - Leaving clock routes untouched does not keep the clocks as released.
+       In release_1_1 host_clk moved by +8 ps of insertion and -13 ps of
+       skew and smp_clk by +91 ps on trees that no step touched, because new
+       ECO wires ran on the next track beside unchanged trunks
+       (runs/release_1_1_trace.rst).
+     - serious
+     - Every ECO route obstructs the free parts of the tracks beside the
+       clock wires while the changed nets route (eco/clock_keepoff.tcl).
+       The clocks are judged against the specification's limits, and every
+       change over 5 ps that the stage's own clock changes do not explain is
+       traced to its neighbouring wires.
+     - The project's clock tree check on both ECO layouts, with each clock's
+       insertion and skew against release 1.0's and the traced causes in
+       the ECO records.
+     - STATUS31
+   * - DR-32
+     - Fix 1's IR check reads the workload activity that only the idle power
+       check writes, and refuses activity simulated from another database.
+       Run on fix 1 without idle power, it stops.
+     - serious
+     - ``make fix1-checks`` runs idle power before IR on fix 1's layout, and
+       ``make signoff`` runs it beside ECO 1's sign-off.
+     - make signoff's checks on fix 1's layout, in the clean-checkout run.
+     - passed on the development layout: ``make fix1-checks`` ran idle power
+       (8.82%) and then IR on fix1_dev's layout, and both passed (top VDD
+       0.320%, VSS 0.312% of 1.2 V, dcf9b2b); the clean-checkout run of
+       release 1.2 has not been made
+   * - DR-33
+     - ECO 1's start checksum comes from a development run of fix 1, whose
+       repair rounds, extraction and final stage ECO 1 shares. A later
+       change to a shared script changes fix 1's database, and the release
+       run would stop at ECO 1's start hours in.
+     - serious
+     - The files that fix 1's stage read in its recording run are listed
+       with their checksums (eco/fix1_inputs.txt), and ``make signoff``
+       compares them first (``make fix1-inputs``).
+     - The release run's first step, and one trial with a changed shared
+       script that fails there.
+     - passed in trial: in a clean clone at 4286913 with one comment line
+       appended to eco/repair.tcl, ``make signoff`` stopped at its first step
+       within a second, and passed that step with the file restored
+       (r12digest, runs/fix1.rst section 2); the release run has not been
+       made
+   * - DR-34
+     - nets_rerouted counts the nets that detailed routing moves aside and
+       the new and removed nets as well. A goal built from the removal's 515
+       changed nets and a margin would be missed as release 1.1's was.
+     - serious
+     - Fix 1's goals were planned before its first run from release 1.1's
+       figures by step, with the moved-aside nets counted
+       (signoff/bimini_cir_fix1.toml).
+     - Fix 1's goals check in sign-off.
+     - passed on the development layout: 1,131 nets rerouted against at most
+       2,000, 10 cells added against 150, 565 removed against 565, none
+       moved (fix1_signoff, runs/fix1.rst section 5)
+   * - DR-35
+     - With all 630 of the result crossing's hold cells removed, three
+       res_tdata bits miss scan capture hold at fast, and the rounds would
+       put delay cells back on most bits.
+     - moderate
+     - Fix 1 removes 565 of the 630 and keeps one per bit, as in release
+       1.1, and its cells_added goal allows for cells that the rounds put
+       back.
+     - Fix 1's sign-off hold in shift at fast, and its cells_added figure.
+     - passed on the development layout: hold in shift at fast +0.057 ns,
+       on the crossing (``res_tdata[6]``); the rounds added 4 hold buffers,
+       within the 10 cells added (fix1_signoff)

@@ -233,6 +233,22 @@ whole length of every strap and reads lower, 0.232% (2.78 mV) on the worse
 rail of the top, VSS (``release_1_0``). Both checks find the top's worst VSS
 drop at the same place, which section 11 describes.
 
+The table above was solved with the flow's estimation resistances (Metal1
+1.367 ohm per square, Via1 to Via4 2 ohm). The project's IR check now takes
+every layer's sheet resistance and every cut's resistance from the
+technology LEF that routing reads (Metal1 0.135 ohm per square, Metal2 to
+Metal5 0.103, Via1 to Via4 20 ohm), and judges the sum of both levels
+against 3% of 1.2 V and of 1.08 V. On release 1.0's layouts it gives the
+figures below (run ``r10_after``, ``runs/ir_kit_resistances.rst``).
+
+====== ======================= ======================= ======================= =======================
+Rail   Top, strap ends to      Slice, worst of four,   Block, top and slice    Left to the chip
+       cells and slice pins    from its pins           added
+====== ======================= ======================= ======================= =======================
+VDD    3.84 mV, 0.320%         1.65 mV, 0.138%         5.49 mV, 0.458%         2.542%, 30.51 mV
+VSS    3.83 mV, 0.319%         1.17 mV, 0.098%         5.00 mV, 0.417%         2.583%, 31.00 mV
+====== ======================= ======================= ======================= =======================
+
 5 Clocks
 ========
 

@@ -89,4 +89,9 @@ eco1_cont8               0751422  bimini_cir     eco       n/a       n/a       n
 eco1_diode9              7d55481  bimini_cir     eco       +0.008    0.000     +0.208     n/a    n/a         n/a
 eco1_prev8               0751422  bimini_cir     eco       +0.013    0.000     +0.210     n/a    n/a         n/a
 release_1_1              6527e00  both           signoff   +0.013    0.000     +0.050     0      0           831,489
+r12keep_none             7b32c52  bimini_cir     drt       n/a       n/a       n/a        n/a    0           n/a
+r12keep_early            7b32c52  bimini_cir     drt       n/a       n/a       n/a        n/a    0           n/a
+r12keep_late             7b32c52  bimini_cir     drt       n/a       n/a       n/a        n/a    0           n/a
+fix1_dev                 ab028e3  bimini_cir     eco       +0.070    0.000     +0.057     n/a    n/a         n/a
+fix1_signoff             4286913  bimini_cir     signoff   +0.070    0.000     +0.057     0      0           820,098
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
