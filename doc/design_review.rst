@@ -435,7 +435,14 @@ below.
      - The project's clock tree check on both ECO layouts, with each clock's
        insertion and skew against release 1.0's and the traced causes in
        the ECO records.
-     - STATUS31
+     - partly met on the development layouts: on fix 1, smp_clk and host_clk
+       stay within 2 ps of release 1.0 and the core_clk change is the skew
+       trim's; on ECO 1, smp_clk is 6 ps later with 7 ps more skew, from two
+       clock nets below the east tap that the patch's route moved aside
+       despite the obstructions, host_clk 5 ps later from ground capacitance
+       on an unchanged trunk (runs/fix1.rst and runs/eco1_r12.rst, section
+       6; eco1_neighbours); the obstructions keep new wires off the tracks
+       but do not hold clock nets in place, which stays open
    * - DR-32
      - Fix 1's IR check reads the workload activity that only the idle power
        check writes, and refuses activity simulated from another database.

@@ -94,4 +94,6 @@ r12keep_early            7b32c52  bimini_cir     drt       n/a       n/a       n
 r12keep_late             7b32c52  bimini_cir     drt       n/a       n/a       n/a        n/a    0           n/a
 fix1_dev                 ab028e3  bimini_cir     eco       +0.070    0.000     +0.057     n/a    n/a         n/a
 fix1_signoff             4286913  bimini_cir     signoff   +0.070    0.000     +0.057     0      0           820,098
+eco1_dev                 4286913  bimini_cir     eco       -0.088    -0.180    +0.052     n/a    n/a         n/a
+eco1_signoff             4286913  bimini_cir     signoff   -0.088    -0.180    +0.052     0      0           831,521
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

@@ -18,7 +18,13 @@ output name ``u_frame_ctrl.part[0]`` that sign-off's RTL check needs
 The figures below come from the development run ``eco1_dev``: ``make
 eco-layout THREADS=8`` at 4286913, from 20:28 to 21:32 UTC, on fix1_dev's
 final database. Its sign-off is run ``eco1_signoff`` (``make eco-signoff
-THREADS=8`` at the same commit).
+THREADS=8`` at the same commit), and the project's clock tree, idle power,
+IR, hold share and flat timing checks ran on it from the same commit.
+
+The final layout of ``eco1_dev`` (the final stage's view) is shown below.
+
+.. image:: bimini_cir_eco1_r12_routed.png
+   :width: 640
 
 2 Stage
 =======
@@ -121,19 +127,118 @@ Release 1.1's stage moved 111 clock nets aside.
 5 Sign-off
 ==========
 
-SIGNOFF5
+Sign-off of the layout (``eco1_signoff``, at 4286913) passed 30 checks and
+failed two::
+
+    SIGNOFF FAIL bimini_cir_eco1 (not signed off): 30 passed; failed: slack, goals; not applicable: rebuilt, faults
+    fail setup/func/slow_1p08V_125C: -0.087642 ns (at least 0), u_frame_ctrl.tap_read[0]_reg/Q to u_pulse_check.scaled_i[6]_reg/D; 5 of 15277 endpoints miss, by 0.1801 ns in all
+    fail pending/cells_removed: nothing fails under the pending row bimini_cir_eco1:goals:cells_removed: remove the row
+    fail pending/nets_rerouted: nothing fails under the pending row bimini_cir_eco1:goals:nets_rerouted: remove the row
+
+Both goals that release 1.1 missed are now met, so their rows are removed
+from signoff/pending, and the setup miss stands there with its figure. The
+RTL check of ECO 1's final netlist against the patched RTL passes, 7,215 of
+7,215 registers, where release 1.1's failed 3,463 of 7,189. Its tool row is
+removed as well. With the pending file of def283b the verdict would be
+SIGNOFF OPEN on the setup miss alone. That was not run. The main figures
+are these.
+
+=============================== ================== ==================
+Figure                          Limit or goal      eco1_signoff
+=============================== ================== ==================
+Setup, slow, func               >= 0               -0.088 ns (missed)
+Hold, fast, func                >= 0               +0.063 ns
+Hold, fast, shift               >= 0               +0.052 ns
+Cells added                     at most 1,200      986
+Cells removed                   at most 200        118
+Cells moved                     0                  0
+Nets rerouted                   at most 2,500      2,316
+RTL check                       pass               6 of 6 items
+Equiv, bench, gatesim           pass               pass
+DRC, LVS, routing, antenna      clean              clean
+Cell area                                          831,521 um2
+=============================== ================== ==================
 
 6 Clocks
 ========
 
-CLOCKS6
+The project's clock tree check ran on ECO 1's layout with sign-off's slow
+parasitics, and ``scripts/clock_neighbours.py`` compared each clock with
+fix 1's (run ``eco1_neighbours``). Fix 1's smp_clk and host_clk are within
+2 ps of release 1.0's (``runs/fix1.rst``, section 6). The figures are in ns.
+
+========= ============== ============== ============== ====================
+Clock     Release 1.0    fix1_dev       eco1_dev       ECO 1 against 1.0
+========= ============== ============== ============== ====================
+core_clk  4.444 / 0.784  4.350 / 0.551  4.384 / 0.599  -0.060 / -0.185
+smp_clk   2.462 / 0.458  2.461 / 0.457  2.468 / 0.465  +0.006 / +0.007
+host_clk  1.732 / 0.194  1.732 / 0.196  1.737 / 0.192  +0.005 / -0.002
+========= ============== ============== ============== ====================
+
+Each pair is insertion / skew. Release 1.1's layout read smp_clk 2.553 /
+0.549 and host_clk 1.740 / 0.181.
+
+smp_clk's latest sink, ``u_ts_reset.stage[0]_reg``, is 7.4 ps later than on
+fix 1, and the earliest did not move. The change lies on two nets below the
+east tap, ``clock_split_net18950`` (+10.0 ps of wire, +8.6 fF of coupling)
+and ``clock_split_net18951`` (+9.8 ps, +5.1 fF), which the patch's route
+moved aside, so a changed route of a clock net accounts for it, not a new
+neighbour beside an unchanged route. The east trunk ``net18914`` kept its
+route and lost 5.8 ps.
+
+host_clk's latest sink is 5 ps later, because the root trunk
+``clock_split_net18923``, whose route is unchanged, gained 6.7 fF of ground
+capacitance and no coupling. The change is not over 5 ps. The earliest sink
+moved later by 10 ps, so the skew fell.
+
+core_clk's change against fix 1 is the patch's own: the spine_clk leaves
+that took the new registers (``clknet_leaf_35_spine_clk`` +34.6 ps of cell
+delay and +48.1 fF, ``clknet_3_3__leaf_spine_clk`` +23.4 ps and +39.4 fF,
+``clknet_leaf_2_spine_clk`` +16.9 ps) hold the latest sinks, now
+``spine_data[33]_reg``. Every sink stays in the main group.
 
 7 IR drop
 =========
 
-IR7
+The project's IR check ran on ECO 1's layout after its idle power check
+(armed idle 8.81% of full load), on the technology LEF's resistances. The
+same layout was also solved with the check of 7b32c52, on the flow's
+estimation figures (run ``oldir/eco1_before``). Drops are in mV, with the
+share of 1.2 V and 1.08 V.
+
+=================== =========================== ===========================
+Rail                Flow's estimates (before)   Technology LEF (after)
+=================== =========================== ===========================
+Slice VDD           11.40 (0.950%, 1.056%)      1.65 (0.138%, 0.153%)
+Slice VSS           2.54 (0.212%, 0.235%)       1.17 (0.098%, 0.108%)
+Top VDD             11.50 (0.958%, 1.065%)      3.83 (0.319%, 0.355%)
+Top VSS             8.22 (0.685%, 0.761%)       3.75 (0.312%, 0.347%)
+Sum, VDD            22.90 (1.908%, 2.120%)      5.48 (0.457%, 0.507%)
+Sum, VSS            10.76 (0.897%, 0.996%)      4.92 (0.410%, 0.456%)
+=================== =========================== ===========================
+
+Release 1.0's and fix 1's figures are in ``runs/fix1.rst``, section 7. The
+hold-buffer share is 3.59% at the top and 2.35% for the block, and both
+pass. Flat timing across both levels fails on the same setup miss as
+sign-off (-0.088 ns at ``u_pulse_check.scaled_i[6]_reg``), which stands in
+signoff/pending as well. Its hold is +0.063 ns at fast in functional mode
+and +0.052 ns in shift.
 
 8 Open items
 ============
 
-OPEN8
+* The setup miss of section 3. Only ECO 1's own scripts may change to fix
+  it, because fix 1's database and inputs are recorded. Two ways are open:
+  the patch could give its new loads on near-critical release nets a tap
+  buffer, as it already does for loads beyond 100 um, or the rounds could
+  repair setup on the extracted parasitics. Neither was tried.
+* The obstructions kept new wires off the free tracks beside clock wires
+  but did not keep the router from moving 113 clock nets aside. Holding
+  the clock nets in place (as special nets in a routing session of their
+  own) was not tried.
+* The coupling on the miss's path was not traced to named neighbours, and
+  why release 1.1's stage ended that path at +0.013 ns was not traced.
+* The figures come from development runs on a copy of ``release_1_1``'s
+  build, not from a clean checkout, and the project's other nine checks
+  (scan, reset, models, utilization, channels, offsets, TopMetal2, clock
+  slew) were not run on this layout.

@@ -124,11 +124,15 @@ sign-off wrote from the databases of ``rtl_part0`` and ``rtl_mended`` are
 identical, and each differs from the control's only in the name of that one
 net, on its wire and its eight pins.
 
-3 Not checked
--------------
+3 In the ECO stage
+------------------
 
-The mend was run on the ECO's final database, not inside the ECO stage, so
-the repair rounds that follow the patch were not run after it. They could in
-principle buffer that net and move its name. The full sign-off of the ECO
-layout was not rerun, and the frozen figures (``nets_rerouted`` among them)
-were not measured with the renamed net.
+The mend has been part of the patch step since 3b63b05. In the development
+run ``eco1_dev`` (ECO 1 on fix 1's layout, ``runs/eco1_r12.rst``) the patch
+step renamed the same net, and the repair rounds left the name in place.
+Sign-off of that layout (``eco1_signoff``) passed the RTL check, 7,215 of
+7,215 registers, with no register left without a partner, and its equiv
+check passed too. Fix 1's final netlist passed the RTL check against the
+released RTL in ``fix1_signoff``. The tool row of the RTL check is
+therefore removed from signoff/pending. The clean-checkout release run has
+not been made.
