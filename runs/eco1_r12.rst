@@ -19,7 +19,7 @@ The figures below come from the development run ``eco1_dev``: ``make
 eco-layout THREADS=8`` at 4286913, from 20:28 to 21:32 UTC, on fix1_dev's
 final database. Its sign-off is run ``eco1_signoff`` (``make eco-signoff
 THREADS=8`` at the same commit), and the project's clock tree, idle power,
-IR, hold share and flat timing checks ran on it from the same commit.
+IR, hold share and flat timing checks ran on it with the same scripts.
 
 The final layout of ``eco1_dev`` (the final stage's view) is shown below.
 
@@ -34,9 +34,9 @@ The stage accepted fix 1's database as its start::
     eco1: build/fix1/bimini_cir/6_final.odb is fix 1's final top database
 
 The patch step added 903 cells, 143 of them buffers beside release drivers
-for new loads beyond 100 um, swept 118 dead cells, hung the 48 new registers
-on 9 new spine_clk leaves, stitched them into the west core_clk chain and
-renamed one net::
+for new loads beyond 100 um, swept 118 dead cells, hung 5 of the 48 new registers on
+two spine_clk leaves with room and 43 on 9 new leaves, stitched them into
+the west core_clk chain and renamed one net::
 
     _03327_ renamed u_frame_ctrl.part\[0\]: ~_45423_/Q, ~_45615_/Q of the patched netlist
 
@@ -93,6 +93,22 @@ they judge setup on placement estimates, which read the path as met
 round 4 on they only resize cells. Release 1.1's stage had the same two
 loads on place16408's net and ended at +0.013 ns on this path, so its
 routes around the path were different. Why was not traced.
+
+One trial (run ``exp_extracted``) took ECO 1's repaired database through
+two more rounds with a scratch copy of eco/repair.tcl that keeps the
+extracted parasitics for the setup repair instead of placement estimates.
+The repair then saw the miss (11 endpoints at -0.088 ns) and cleared it by
+upsizing two cells, to +0.051 ns on its own estimate::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.088 |       -0.1 |       -0.2 |     11 | u_pulse_check.scaled_i\[6\]_reg/D
+    final |       0 |       2 |        0 |      0 |     0 |    +0.0% |    0.051 |        0.0 |        0.0 |      0 | u_pulse_check.scaled_i\[1\]_reg/D
+    eco repair: 4 release cells resized, 2 kept at their places, 2 given their release masters again
+
+Two of the resized cells are release cells whose larger outline did not fit
+at their places, so the stage gave them their release masters again, as it
+must to keep cells_moved at 0. The next extraction read -0.082 ns. The miss
+therefore needs either room beside those cells or fewer loads on the path,
+and the cells that were put back were not named in the log.
 
 4 Changes against fix 1
 =======================
