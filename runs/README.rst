@@ -96,4 +96,5 @@ fix1_dev                 ab028e3  bimini_cir     eco       +0.070    0.000     +
 fix1_signoff             4286913  bimini_cir     signoff   +0.070    0.000     +0.057     0      0           820,098
 eco1_dev                 4286913  bimini_cir     eco       -0.088    -0.180    +0.052     n/a    n/a         n/a
 eco1_signoff             4286913  bimini_cir     signoff   -0.088    -0.180    +0.052     0      0           831,521
+exp_extracted            84c60ad  bimini_cir     eco       -0.082    -0.152    n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
