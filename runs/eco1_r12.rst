@@ -108,7 +108,12 @@ Two of the resized cells are release cells whose larger outline did not fit
 at their places, so the stage gave them their release masters again, as it
 must to keep cells_moved at 0. The next extraction read -0.082 ns. The miss
 therefore needs either room beside those cells or fewer loads on the path,
-and the cells that were put back were not named in the log.
+and the cells that were put back were not named in the log. On ECO 1's
+final layout, ``place16408`` (buf_1) and ``_30924_`` abut release cells on
+both sides, and ``_30978_`` (nor2b_1) has 0.48 um of fill to its right
+only, so none of them can grow in place. ``fanout17336`` has 2.40 um of fill
+to its right, and ``place13744`` and ``place13745`` further down the path
+have more.
 
 4 Changes against fix 1
 =======================
