@@ -36,6 +36,7 @@ design = Design(tech)
 design.readDb(os.environ["ECO_DB"])
 block = design.getBlock()
 db = block.getDataBase()
+start_nets = {net.getName() for net in block.getNets()}
 dbu = block.getDbUnitsPerMicron()
 
 
@@ -987,7 +988,8 @@ with open(f"{reports}/eco_patch_nets.txt", "w") as listing:
 # nets route, so that the clocks' coupling stays as in the start layout. The
 # changed nets' own places stay open, so the obstructions are made before
 # their wires go.
-tcl("source eco/read_modes.tcl")
+tcl("source eco/modes.tcl")
+tcl("read_mode_constraints")
 tcl("source eco/clock_keepoff.tcl")
 tcl(f"set listing [open {reports}/eco_patch_nets.txt]; set changed [split [string trim [read $listing]] \\n]; "
     f"close $listing; create_clock_keepoff $changed {reports}/eco_patch_keepoff.rpt")
@@ -1006,6 +1008,11 @@ tcl(f"global_route -end_incremental -congestion_report_file {reports}/eco_patch_
 end_iteration = os.environ.get("DRT_END_ITERATION")
 tcl(f"detailed_route -output_drc {reports}/eco_patch_route_drc.rpt -output_maze {results}/eco_patch_maze.log "
     f"-verbose 1 {'-droute_end_iter ' + end_iteration if end_iteration else ''}")
+with open(f"{reports}/eco_patch_routed_nets.txt", "w") as listing:
+    created_nets = {net.getName() for net in block.getNets()} - start_nets
+    listing.write("\n".join(sorted(touched | created_nets)) + "\n")
+tcl(f"set listing [open {reports}/eco_patch_routed_nets.txt]; set routed [split [string trim [read $listing]] \\n]; "
+    f"close $listing; report_clock_keepoff_intrusions $routed {reports}/eco_patch_intrusions.rpt")
 tcl("remove_clock_keepoff")
 tcl(f"write_db {results}/eco_2_routed.odb")
 log.close()

@@ -220,6 +220,15 @@ proc clock_keepoff::place_box {orient dx dy x0 y0 x1 y1} {
   return [list [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
 }
 
+# A box as {across0 across1 along0 along1}, across and along the layer's
+# preferred direction
+proc clock_keepoff::axes {vertical x0 y0 x1 y1} {
+  if {$vertical} {
+    return [list $x0 $x1 $y0 $y1]
+  }
+  return [list $y0 $y1 $x0 $x1]
+}
+
 # A shape that stays: every strip track within spacing of it loses the
 # shape's span, widened by the spacing, with the cause kept for the reports
 proc clock_keepoff::block {name x0 y0 x1 y1 cause} {
@@ -227,11 +236,7 @@ proc clock_keepoff::block {name x0 y0 x1 y1 cause} {
   variable tracks
   variable gaps
   lassign [dict get $layers $name] layer vertical width
-  if {$vertical} {
-    lassign [list $x0 $x1 $y0 $y1] across0 across1 along0 along1
-  } else {
-    lassign [list $y0 $y1 $x0 $x1] across0 across1 along0 along1
-  }
+  lassign [axes $vertical $x0 $y0 $x1 $y1] across0 across1 along0 along1
   set space [spacing $name [expr {max($width, min($x1 - $x0, $y1 - $y0))}] [expr {$along1 - $along0}]]
   set layer_tracks [dict get $tracks $name]
   set low [expr {$across0 - $space - $width / 2.0}]
@@ -254,11 +259,7 @@ proc clock_keepoff::beside {name x0 y0 x1 y1} {
   variable tracks
   variable gaps
   lassign [dict get $layers $name] layer vertical width
-  if {$vertical} {
-    lassign [list $x0 $x1 $y0 $y1] across0 across1 along0 along1
-  } else {
-    lassign [list $y0 $y1 $x0 $x1] across0 across1 along0 along1
-  }
+  lassign [axes $vertical $x0 $y0 $x1 $y1] across0 across1 along0 along1
   set layer_tracks [dict get $tracks $name]
   set index [expr {max(0, [lsearch -sorted -integer -bisect $layer_tracks [expr {$across0 - $width}]])}]
   for {} {$index < [llength $layer_tracks]} {incr index} {
@@ -376,11 +377,7 @@ proc create_clock_keepoff {excluded report} {
       lassign $box name x0 y0 x1 y1
       if {![dict exists $layers $name]} continue
       lassign [dict get $layers $name] layer vertical width grid
-      if {$vertical} {
-        lassign [list $x0 $x1 $y0 $y1] across0 across1 along0 along1
-      } else {
-        lassign [list $y0 $y1 $x0 $x1] across0 across1 along0 along1
-      }
+      lassign [clock_keepoff::axes $vertical $x0 $y0 $x1 $y1] across0 across1 along0 along1
       if {$along1 - $along0 <= $across1 - $across0} continue
       set clock_length [expr {$clock_length + $along1 - $along0}]
       set space [clock_keepoff::spacing $name [expr {max($width, $across1 - $across0)}] [expr {$along1 - $along0}]]

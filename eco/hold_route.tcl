@@ -3,7 +3,8 @@
 # =============================================================================
 
 read_db $::env(RESULTS_DIR)/eco_0_feed.odb
-source eco/read_modes.tcl
+source eco/modes.tcl
+read_mode_constraints
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -57,5 +58,6 @@ if {[info exists ::env(DRT_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DRT_END_ITERATION)
 }
 detailed_route {*}$route_args
+report_clock_keepoff_intrusions $rerouted $reports/eco_hold_intrusions.rpt
 remove_clock_keepoff
 write_db $results/eco_2_routed.odb

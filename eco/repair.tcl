@@ -5,28 +5,11 @@
 # The rounds are those of the flow's own ECO stage, without the steps that
 # built the release's clock and port trees (column delay lines, scan_clk and
 # test_mode port buffers, detours across the slices), which the ECO keeps.
-set_mode func
-source flow/common.tcl
-set ::clock_tree_built 1
+source eco/modes.tcl
 
 # -----------------------------------------------------------------------------
-# Shift mode and the design
+# The design
 # -----------------------------------------------------------------------------
-
-set libraries [dict create slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C]
-foreach macro $::env(MACROS) {
-  dict lappend libraries slow ${macro}_slow_1p08V_125C
-  dict lappend libraries fast ${macro}_fast_1p32V_m55C
-}
-foreach level $::env(BLOCKS) {
-  dict lappend libraries slow ${level}_slow
-  dict lappend libraries fast ${level}_fast
-}
-set_mode shift
-foreach corner {slow fast} {
-  define_scene ${corner}_shift -mode shift -liberty [dict get $libraries $corner]
-}
-sta::set_cmd_scene [sta::find_scene slow]
 
 if {[info exists ::env(ECO_REPAIR_START)]} {
   load_design $::env(ECO_REPAIR_START)
@@ -35,18 +18,7 @@ if {[info exists ::env(ECO_REPAIR_START)]} {
 }
 set block [ord::get_db_block]
 set_dont_use_cells
-
-# The shift file is read with ideal port references, as in the flow's ECO
-# stage, and the scan ports get their reference pin once extracted.
-sta::set_cmd_scene [sta::find_scene slow_shift]
-set ::clock_tree_built 0
-set referenced $::clock_arrival::referenced
-set ::clock_arrival::referenced {}
-read_sdc -mode shift $::env(SDC_SHIFT_FILE)
-set_propagated_clock [all_clocks]
-set ::clock_arrival::referenced $referenced
-set ::clock_tree_built 1
-sta::set_cmd_scene [sta::find_scene slow]
+read_shift_constraints
 
 set scenes {slow fast slow_shift fast_shift}
 
@@ -477,6 +449,7 @@ while 1 {
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_args
   }
+  report_clock_keepoff_intrusions $rerouted $reports/eco_repair_intrusions_round$round.rpt
   remove_clock_keepoff
   check_antennas -report_file $reports/eco_repair_antennas.rpt
   set database $results/5_3_eco.odb

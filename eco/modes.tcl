@@ -1,0 +1,48 @@
+# =============================================================================
+# modes.tcl : corners and scenes of both modes for the ECO stages
+# =============================================================================
+
+# The clock keep-off traces the clock networks of both modes, and scan_clk
+# exists in the shift mode alone. The scenes are made before the design is
+# read where the stage estimates parasitics, whose tables are sized to the
+# scenes that exist then.
+set_mode func
+source flow/common.tcl
+set ::clock_tree_built 1
+
+set libraries [dict create slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C]
+foreach macro $::env(MACROS) {
+  dict lappend libraries slow ${macro}_slow_1p08V_125C
+  dict lappend libraries fast ${macro}_fast_1p32V_m55C
+}
+foreach level $::env(BLOCKS) {
+  dict lappend libraries slow ${level}_slow
+  dict lappend libraries fast ${level}_fast
+}
+set_mode shift
+foreach corner {slow fast} {
+  define_scene ${corner}_shift -mode shift -liberty [dict get $libraries $corner]
+}
+sta::set_cmd_scene [sta::find_scene slow]
+
+# The shift file is read with ideal port references, as in the flow's ECO
+# stage, and the scan ports get their reference pin once extracted.
+proc read_shift_constraints {} {
+  sta::set_cmd_scene [sta::find_scene slow_shift]
+  set ::clock_tree_built 0
+  set referenced $::clock_arrival::referenced
+  set ::clock_arrival::referenced {}
+  read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+  set_propagated_clock [all_clocks]
+  set ::clock_arrival::referenced $referenced
+  set ::clock_tree_built 1
+  sta::set_cmd_scene [sta::find_scene slow]
+}
+
+# Both modes' constraints on a database that is already open, for the steps
+# that only route
+proc read_mode_constraints {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(SDC_FILE)
+  read_shift_constraints
+}

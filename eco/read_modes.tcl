@@ -1,37 +1,0 @@
-# =============================================================================
-# read_modes.tcl : both modes' constraints on the open database
-# =============================================================================
-
-# The clock keep-off traces the clock networks of both modes, and scan_clk
-# exists in the shift mode alone.
-set_mode func
-source flow/common.tcl
-set ::clock_tree_built 1
-
-set libraries [dict create slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C]
-foreach macro $::env(MACROS) {
-  dict lappend libraries slow ${macro}_slow_1p08V_125C
-  dict lappend libraries fast ${macro}_fast_1p32V_m55C
-}
-foreach level $::env(BLOCKS) {
-  dict lappend libraries slow ${level}_slow
-  dict lappend libraries fast ${level}_fast
-}
-set_mode shift
-foreach corner {slow fast} {
-  define_scene ${corner}_shift -mode shift -liberty [dict get $libraries $corner]
-}
-
-sta::set_cmd_scene [sta::find_scene slow]
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(SDC_FILE)
-# The shift file is read with ideal port references, as in the repair rounds.
-sta::set_cmd_scene [sta::find_scene slow_shift]
-set ::clock_tree_built 0
-set referenced $::clock_arrival::referenced
-set ::clock_arrival::referenced {}
-read_sdc -mode shift $::env(SDC_SHIFT_FILE)
-set_propagated_clock [all_clocks]
-set ::clock_arrival::referenced $referenced
-set ::clock_tree_built 1
-sta::set_cmd_scene [sta::find_scene slow]
