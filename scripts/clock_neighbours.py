@@ -338,34 +338,18 @@ def read_block_sinks(path, clock):
     return min(late), max(late)
 
 
-def read_changes(path):
-    steps = {}
-    if path is None:
-        return steps
+def read_table(path, width, key, value):
+    """{fields[key]: fields[value]} of a table of route_changes.py."""
+    table = {}
     with open(path) as handle:
         for line in handle:
             if line.startswith("#"):
                 continue
             fields = line.split()
-            if len(fields) != 5:
+            if len(fields) != width:
                 fail(f"{path}: unreadable line: {line.strip()}")
-            steps[fields[0]] = fields[4]
-    return steps
-
-
-def read_new_nets(path):
-    steps = {}
-    if path is None or not os.path.isfile(path):
-        return steps
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("#"):
-                continue
-            fields = line.split()
-            if len(fields) != 4:
-                fail(f"{path}: unreadable line: {line.strip()}")
-            steps[fields[1]] = fields[0]
-    return steps
+            table[fields[key]] = fields[value]
+    return table
 
 
 # A block's clock pin stands for the block's own sinks, reached at the pin's
@@ -431,9 +415,11 @@ def main():
     release = Tree(tables["release"])
     eco = Tree(tables["eco"])
     block_range = read_block_sinks(arguments.block_sinks, arguments.block_clock) if arguments.block_sinks else None
-    changes = read_changes(arguments.changes)
-    new_steps = read_new_nets(os.path.join(os.path.dirname(arguments.changes), "new_nets.txt")
-                              if arguments.changes else None)
+    changes = {}
+    new_steps = {}
+    if arguments.changes:
+        changes = read_table(arguments.changes, 5, 0, 4)
+        new_steps = read_table(os.path.join(os.path.dirname(arguments.changes), "new_nets.txt"), 4, 1, 0)
 
     # Geometry and parasitics of the clock nets and their neighbours
     release_block = read_block(arguments.release_db)
