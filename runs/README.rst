@@ -97,4 +97,5 @@ fix1_signoff             4286913  bimini_cir     signoff   +0.070    0.000     +
 eco1_dev                 4286913  bimini_cir     eco       -0.088    -0.180    +0.052     n/a    n/a         n/a
 eco1_signoff             4286913  bimini_cir     signoff   -0.088    -0.180    +0.052     0      0           831,521
 exp_extracted            84c60ad  bimini_cir     eco       -0.082    -0.152    n/a        n/a    n/a         n/a
+fix1_rerecord            f66e302  bimini_cir     eco       +0.070    0.000     +0.057     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

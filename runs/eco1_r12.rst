@@ -143,7 +143,11 @@ tracks beside clock wires, but did not keep the router from moving clock
 nets aside: it moved 87 core_clk nets (among them 22 of the sample FIFO's
 head register clock and 7 spine_clk leaves), 25 smp_clk nets and one
 host_clk net, almost all in the west column where the patch's cells lie.
-Release 1.1's stage moved 111 clock nets aside.
+Release 1.1's stage moved 111 clock nets aside. The patch route's intrusion report (run
+``eco1_patch_review``, which repeated the patch step after the scripts'
+review and wrote the same routed database) lists 2,166 wire pieces of 517
+of the 1,296 new and changed nets beside clock wires, all on parts of the
+tracks left open and none on an obstructed part.
 
 5 Sign-off
 ==========

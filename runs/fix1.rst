@@ -62,6 +62,15 @@ second, and ``make signoff`` runs it as its first step. In a clean clone at
 
 With the file restored, the same clone passed the step.
 
+After a review of the stage scripts (commit f66e302, which moved the
+scenes and the shift constraints into eco/modes.tcl and added the
+keep-off's intrusion report), ``make fix1-record`` ran again at 8 threads
+(run ``fix1_rerecord``). It rebuilt the same final database, SHA-256
+d94ee6e7...5a55, and the hold route's database was unchanged as well, so
+only the records' digests of the changed scripts differ. ECO 1's patch step
+from that database (run ``eco1_patch_review``) wrote the same routed
+database as ``eco1_dev``.
+
 3 Stage
 =======
 
@@ -153,7 +162,11 @@ New nets         10                 repair round 1
 All              1,131
 ================ ================== ========================================
 
-The hold route moved no clock net and 23 other nets aside. The three clock
+The hold route moved no clock net and 23 other nets aside. Its intrusion
+report (``eco_hold_intrusions.rpt`` of ``fix1_rerecord``) lists 624 wire
+pieces of 179 of the 515 rerouted nets beside clock wires, all on parts of
+the tracks left open, mostly at those nets' own release places and at the
+pins that they reach, and none on an obstructed part. The three clock
 nets that repair round 1 touched are those of the skew trim
 (``clock_split_net18928`` and the two nets of the east delay cell). It also
 moved three clock nets aside (``clock_split_net18945`` and two FIFO entry
