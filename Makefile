@@ -13,7 +13,13 @@ TOP_TARGETS   := $(addprefix top-,$(STAGES))
 
 help:
 	@echo "slice-STAGE, top-STAGE   STAGE is one of: $(STAGES)"
+	@echo "top-layout               release 1.0's top through final from rtl/"
+	@echo "patched-STAGE            the top from the patched sources, patched-layout through final"
 	@echo "ci-place                 cir_slice through placement, then its floorplan check"
+	@echo "test                     the test command of continuous integration"
+	@echo "checks                   the project's own checks on both final layouts"
+	@echo "signoff                  both levels from a clean checkout, sign-off and checks"
+	@echo "handoff                  hand-off views and manifest in build/handoff"
 	@echo "clean-slice, clean-top   remove a level's build folder"
 
 # -----------------------------------------------------------------------------
@@ -43,12 +49,10 @@ clean-slice:
 clean-top:
 	rm -rf build/bimini_cir
 
+include patched.mk
+
 include tests/tests.mk
 
 include checks/checks.mk
 
 include handoff.mk
-
-include eco/eco.mk
-
-include eco/views.mk

@@ -5,14 +5,22 @@
 HANDOFF := build/handoff
 CORNERS := slow typ fast
 
-# Release 1.2 hands off ECO 1's top layout with the release's slice. Its
-# checks and its offset record come from that layout's own runs.
-HANDOFF_TOP     ?= build/eco1/bimini_cir
-HANDOFF_SIGNOFF ?= bimini_cir_eco1
-HANDOFF_CHECKS  ?= build/checks_eco1
+# The hand-off takes the top laid out from the patched sources, with the
+# release's slice. Its checks come from that layout's own runs.
+HANDOFF_TOP     ?= $(PATCHED_TOP)
+HANDOFF_SIGNOFF ?= bimini_cir_patched
 level_dir        = $(if $(filter bimini_cir,$(1)),$(HANDOFF_TOP),build/$(1))
+level_flow       = $(if $(filter bimini_cir,$(1)),$(PATCHED_FLOW),$(FLOW) LEVEL=$(1))
+level_sdc        = $(if $(filter bimini_cir,$(1)),$(PATCHED_SDC),constraints/$(1).sdc)
 
-.PHONY: handoff handoff-slice handoff-top signoff signoff-slice signoff-top top-layout
+# The project's checks read the patched top's layout, sign-off and sources.
+TOP_CHECKS := TOP_DB=$(HANDOFF_TOP)/6_final.odb TOP_NETLIST=$(HANDOFF_TOP)/6_final.v \
+              TOP_SPEF=$(HANDOFF_TOP)/6_final.spef TOP_LAYOUT=$(HANDOFF_TOP)/6_final.gds \
+              TOP_SIGNOFF=$(HANDOFF_SIGNOFF) BLOCK_VIEWS_DIR=$(HANDOFF_TOP)/views \
+              RESET_DESIGN=$(PATCHED)/design.json IDLE_BENCH=$(PATCHED)/tb/bimini_cir_tb.sv
+
+.PHONY: handoff handoff-slice handoff-top signoff signoff-slice signoff-top signoff-patched top-layout \
+        layout-checks signoff-checks antenna-views shift-views
 
 # -----------------------------------------------------------------------------
 # Final files of a level
@@ -34,11 +42,11 @@ copy = @mkdir -p $(@D) && cp $< $@ && echo "handoff $@"
 # all four. The stage is started with the GDS marked old (make -o), so that
 # the hand-off runs no layout stage even where the flow would rebuild one.
 define level_rules
-build/$(1)/views/$(1)_slow.lib: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.spef \
-                                flow/views.tcl flow/model_checks.tcl flow/model_checks.py constraints/$(1).sdc
-	$$(FLOW) LEVEL=$(1) -o build/$(1)/6_final.gds views
+$(call level_dir,$(1))/views/$(1)_slow.lib: $(call level_dir,$(1))/6_final.odb $(call level_dir,$(1))/6_final.gds $(call level_dir,$(1))/6_final.spef \
+                                flow/views.tcl flow/model_checks.tcl flow/model_checks.py $(call level_sdc,$(1))
+	$(call level_flow,$(1)) -o $(call level_dir,$(1))/6_final.gds views
 
-build/$(1)/views/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
+$(call level_dir,$(1))/views/$(1)_typ.lib $(call level_dir,$(1))/views/$(1)_fast.lib $(call level_dir,$(1))/views/$(1).lef: $(call level_dir,$(1))/views/$(1)_slow.lib
 	@test -f $$@ || { echo "handoff: the views stage left no $$@"; exit 1; }
 
 $(HANDOFF)/gds/$(1).gds: $(call level_dir,$(1))/6_final.gds
@@ -47,7 +55,7 @@ $(HANDOFF)/gds/$(1).gds: $(call level_dir,$(1))/6_final.gds
 $(HANDOFF)/netlist/$(1).v: $(call level_dir,$(1))/6_final.v
 	$$(copy)
 
-# The abstract with the pins' antenna figures (eco/views.mk)
+# The abstract with the pins' antenna figures
 $(HANDOFF)/lef/$(1).lef: $(call level_dir,$(1))/views/$(1)_antenna.lef
 	$$(copy)
 
@@ -66,6 +74,72 @@ endef
 
 $(foreach level,cir_slice bimini_cir,$(eval $(call level_rules,$(level))))
 
+# -----------------------------------------------------------------------------
+# Antenna abstracts and shift-mode models
+# -----------------------------------------------------------------------------
+
+# These are new files beside the views stage's abstracts and models, which
+# the top's stages hash and which must stay as that stage wrote them.
+SLICE_VIEW_DIR := build/cir_slice/views
+TOP_VIEW_DIR   := $(HANDOFF_TOP)/views
+VIEW_ODBPY     := openroad -python -no_splash -exit
+level_macros    = $(shell sed -n 's/^export MACROS *= *//p' flow/$(1)/config.mk)
+
+antenna-views: $(SLICE_VIEW_DIR)/cir_slice_antenna.lef $(TOP_VIEW_DIR)/bimini_cir_antenna.lef
+
+# scripts/lef_antenna.py imports its block pin figures from eco/slice_antenna.py.
+ANTENNA_SCRIPTS := scripts/lef_antenna.py eco/slice_antenna.py
+
+$(SLICE_VIEW_DIR)/cir_slice_antenna.lef: build/cir_slice/6_final.odb $(SLICE_VIEW_DIR)/cir_slice.lef $(ANTENNA_SCRIPTS)
+	$(VIEW_ODBPY) scripts/lef_antenna.py build/cir_slice/6_final.odb $(SLICE_VIEW_DIR)/cir_slice.lef $@
+
+# The slice pins count with the figures of the slice's antenna abstract.
+$(TOP_VIEW_DIR)/bimini_cir_antenna.lef: $(HANDOFF_TOP)/6_final.odb $(TOP_VIEW_DIR)/bimini_cir.lef \
+                                        $(SLICE_VIEW_DIR)/cir_slice_antenna.lef $(ANTENNA_SCRIPTS)
+	$(VIEW_ODBPY) scripts/lef_antenna.py $(HANDOFF_TOP)/6_final.odb $(TOP_VIEW_DIR)/bimini_cir.lef $@ \
+	  $(SLICE_VIEW_DIR)/cir_slice_antenna.lef
+
+shift-views: $(SLICE_VIEW_DIR)/cir_slice_shift_slow.lib $(TOP_VIEW_DIR)/bimini_cir_shift_slow.lib
+
+SHIFT_SCRIPTS := scripts/shift_models.tcl flow/model_checks.tcl flow/model_checks.py
+
+# One session a corner, in turn, since the model checks of one corner take
+# THREADS on their own. The slow model is written last and stands for all three.
+define shift_views
+	@mkdir -p $(call level_dir,$(1))/views
+	@for corner in fast typ slow; do \
+	  echo "$(1) shift views $$corner"; \
+	  log=$(call level_dir,$(1))/views/$(1)_shift_$$corner.log; \
+	  { VIEW_CORNER=$$corner DESIGN=$(1) SHIFT_DB=$(call level_dir,$(1))/6_final.odb SHIFT_VIEWS=$(call level_dir,$(1))/views \
+	      SDC_SHIFT_FILE=constraints/$(1)_shift.sdc MACROS="$(call level_macros,$(1))" BLOCKS="$(2)" \
+	      SHIFT_BLOCK_VIEWS=$(SLICE_VIEW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	      SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	      THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -exit scripts/shift_models.tcl \
+	    && python3 flow/model_checks.py $(call level_dir,$(1))/views/$(1)_shift_$${corner}_checks.txt \
+	         $(call level_dir,$(1))/views/$(1)_shift_$$corner.lib; \
+	  } > $$log 2>&1 || { tail -25 $$log; echo "$(1) shift views $$corner failed, log $$log"; exit 1; }; \
+	  tail -1 $$log; \
+	done
+endef
+
+$(SLICE_VIEW_DIR)/cir_slice_shift_slow.lib: build/cir_slice/6_final.odb constraints/cir_slice_shift.sdc $(SHIFT_SCRIPTS)
+	$(call shift_views,cir_slice,)
+
+$(TOP_VIEW_DIR)/bimini_cir_shift_slow.lib: $(HANDOFF_TOP)/6_final.odb constraints/bimini_cir_shift.sdc \
+                                           $(SLICE_VIEW_DIR)/cir_slice_shift_slow.lib $(SHIFT_SCRIPTS)
+	$(call shift_views,bimini_cir,cir_slice)
+
+$(SLICE_VIEW_DIR)/cir_slice_shift_typ.lib $(SLICE_VIEW_DIR)/cir_slice_shift_fast.lib: \
+    $(SLICE_VIEW_DIR)/cir_slice_shift_slow.lib
+	@test -f $@ || { echo "handoff: no $@ beside $<"; exit 1; }
+
+$(TOP_VIEW_DIR)/bimini_cir_shift_typ.lib $(TOP_VIEW_DIR)/bimini_cir_shift_fast.lib: \
+    $(TOP_VIEW_DIR)/bimini_cir_shift_slow.lib
+	@test -f $@ || { echo "handoff: no $@ beside $<"; exit 1; }
+
+$(HANDOFF)/sdc/bimini_cir.sdc: $(PATCHED_SDC)
+	$(copy)
+
 $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	$(copy)
 
@@ -79,8 +153,6 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 SIGNOFF_LAYOUTS := build/signoff/cir_slice/layout/final.v build/signoff/$(HANDOFF_SIGNOFF)/layout/final.v
 SIGNOFF_RC      := $(foreach level,cir_slice $(HANDOFF_SIGNOFF),build/signoff/$(level)/$(SIGNOFF_SLOW) \
                      build/signoff/$(level)/$(SIGNOFF_FAST))
-HANDOFF_CHECK_VARS := CHECKS_OUT=$(HANDOFF_CHECKS) TOP_DB=$(HANDOFF_TOP)/6_final.odb \
-                      TOP_NETLIST=$(HANDOFF_TOP)/6_final.v TOP_SIGNOFF=$(HANDOFF_SIGNOFF)
 
 $(SIGNOFF_LAYOUTS) $(SIGNOFF_RC):
 	@echo "handoff: $@ is missing, run sign-off of the level on its final layout first"; exit 1
@@ -88,29 +160,29 @@ $(SIGNOFF_LAYOUTS) $(SIGNOFF_RC):
 OFFSET_INPUTS := build/cir_slice/6_final.odb $(HANDOFF_TOP)/6_final.odb \
                  build/cir_slice/6_final.v $(HANDOFF_TOP)/6_final.v $(SIGNOFF_LAYOUTS) $(SIGNOFF_RC) \
                  build/cir_slice/views/cir_slice_slow.lib \
-                 constraints/cir_slice.sdc constraints/bimini_cir.sdc \
+                 constraints/cir_slice.sdc $(PATCHED_SDC) \
                  checks/level_session.tcl checks/clock_sinks.tcl checks/clock_tree.py checks/offset_record.py \
                  checks/check_report.py
 
-$(HANDOFF_CHECKS)/offsets.txt: $(OFFSET_INPUTS)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-offsets $(HANDOFF_CHECK_VARS) \
+$(CHECKS_OUT)/offsets.txt: $(OFFSET_INPUTS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-offsets $(TOP_CHECKS) \
 	  || { rm -f $@; exit 1; }
 	@test -f $@ || { echo "handoff: check-offsets left no $@"; exit 1; }
 
 # The table groups the judged record by branch and adds the fast corner and
 # the paths of each group.
-OFFSET_TABLE_INPUTS := $(HANDOFF_CHECKS)/offsets.txt $(SIGNOFF_RC) build/cir_slice/views/cir_slice_fast.lib \
+OFFSET_TABLE_INPUTS := $(CHECKS_OUT)/offsets.txt $(SIGNOFF_RC) build/cir_slice/views/cir_slice_fast.lib \
                        checks/top_session.tcl checks/offset_paths.tcl checks/offset_table.py checks/check_report.py
 
-$(HANDOFF_CHECKS)/offset_record.txt: $(OFFSET_TABLE_INPUTS)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) offset-table $(HANDOFF_CHECK_VARS) \
+$(CHECKS_OUT)/offset_record.txt: $(OFFSET_TABLE_INPUTS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) offset-table $(TOP_CHECKS) \
 	  || { rm -f $@; exit 1; }
 	@test -f $@ || { echo "handoff: offset-table left no $@"; exit 1; }
 
-$(HANDOFF)/offsets.txt: $(HANDOFF_CHECKS)/offsets.txt
+$(HANDOFF)/offsets.txt: $(CHECKS_OUT)/offsets.txt
 	$(copy)
 
-$(HANDOFF)/offset_record.txt: $(HANDOFF_CHECKS)/offset_record.txt
+$(HANDOFF)/offset_record.txt: $(CHECKS_OUT)/offset_record.txt
 	$(copy)
 
 # -----------------------------------------------------------------------------
@@ -148,17 +220,15 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # Sign-off from a clean checkout
 # -----------------------------------------------------------------------------
 
-# The top is taken through its final stage. Its own views are hand-off views,
-# and sign-off reads the routed slice's views from the slice's views stage.
-# The files that fix 1's stage reads are compared with their record first,
-# so that a changed script stops the run at once. Release 1.0's top is then
-# signed off beside fix 1's stage, fix 1 beside ECO 1's stage, and ECO 1
-# beside fix 1's checks; the project's checks then judge ECO 1's layout. A
-# step written a+b runs a and b side by side, since neither reads what the
-# other writes. Each keeps its thread count, so their results are those of
-# the same steps run in turn.
-SIGNOFF_STEPS := fix1-inputs $(addprefix slice-,$(STAGES)) signoff-slice+top-layout \
-                 signoff-top+fix1-layout fix1-compare fix1-signoff+eco-layout eco-signoff+fix1-checks eco-checks
+# The slice is built through its views first. The slice is then signed off
+# beside the layout of the top from the patched sources, and that top beside
+# the checks that read no sign-off result of it. Release 1.0's top is not
+# rebuilt here (make top-layout, signoff/bimini_cir.toml). The checks that read the top's sign-off netlist
+# and extraction run last. A step written a+b runs a and b side by side,
+# since neither reads what the other writes. Each keeps its thread count, so
+# their results are those of the same steps run in turn.
+SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice+patched-layout signoff-patched+layout-checks \
+                 signoff-checks
 
 top-layout:
 	@for stage in $(filter-out views,$(STAGES)); do \
@@ -184,6 +254,24 @@ signoff-slice:
 signoff-top:
 	$(call signoff_run,bimini_cir)
 
+# The top's sign-off reads the slice's abstract with the pins' antenna figures.
+signoff-patched: $(SLICE_VIEW_DIR)/cir_slice_antenna.lef
+	$(call signoff_run,bimini_cir_patched)
+
+# Idle power stays ahead of IR drop, which reads the workload's activity.
+# The reset-domain check reads the RTL alone, so it runs with these.
+SIGNOFF_READERS := flat-timing model-boundary block-model clock-tree offsets
+
+layout-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory reset-domains $(TOP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks $(TOP_CHECKS) CHECK_NAMES="$(filter-out $(SIGNOFF_READERS),$(CHECK_NAMES))" \
+	  || status=1; \
+	exit $$status
+
+signoff-checks:
+	$(MAKE) --no-print-directory checks $(TOP_CHECKS) CHECK_NAMES="$(filter $(SIGNOFF_READERS),$(CHECK_NAMES))"
+
 # Steps run in order and the first failure stops the run.
 signoff:
 	@passed=""; \
@@ -201,5 +289,5 @@ signoff:
 	  passed="$$passed $$step"; \
 	done; \
 	echo "signoff: every step passed:$$passed"
-	@for level in cir_slice bimini_cir bimini_cir_fix1 bimini_cir_eco1; do \
+	@for level in cir_slice bimini_cir_patched; do \
 	  printf "%-16s %s\n" $$level "$$(tail -n 1 build/signoff/$$level.log)"; done

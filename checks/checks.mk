@@ -60,6 +60,17 @@ RESET_DESIGN ?= design.json
 check-reset:
 	$(call check_run,CHECK_DESIGN=$(RESET_DESIGN) python3 checks/reset_x.py $(CHECKS_OUT)/reset,reset)
 
+# Registers that sample logic that another reset clears asynchronously, on the
+# RTL in functional operation. It runs on sources alone, so it is kept apart
+# from the checks of the layouts.
+RESET_HOLD ?= test_mode scan_en
+
+.PHONY: reset-domains
+
+reset-domains:
+	$(call check_run,python3 checks/reset_domains.py $(RESET_DESIGN) $(CHECKS_OUT)/reset_domains \
+	  --hold $(RESET_HOLD),reset-domains)
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 bimini-cir interface and register datasheet
-==========================================
+===========================================
 
 1 Overview
 ==========
@@ -139,17 +139,21 @@ core cycle.
 
 When the host stalls the result stream, the record takes longer and a marker
 that comes before the block is armed again is refused and counted (section
-3.3).
+3.3). The block arms again at the latest when the record's last beat has been
+taken, and a marker 300 ns after that beat is accepted if the ARM count allows
+and no packet waits.
 
 3.3 Marker acceptance
 ---------------------
 
 Acceptance is decided in the smp_clk domain, which sees the core's armed state
-through a two-stage synchronizer. A marker that comes at least 300 ns after the
-ARM packet's last word is accepted at cmd_tready is accepted, and one that
-comes before that word is accepted is refused. In between, either outcome is
-allowed. A marker is accepted when that view says
-armed and no frame has been accepted since the block was last armed. Every
+through a two-stage synchronizer. A marker that comes at least 300 ns after
+both the ARM packet's last word is accepted at cmd_tready and the last beat of
+every record produced before the ARM (those of STATUS packets sent ahead of it
+among them) has left the result stream is accepted. A marker that comes before
+the ARM packet's last word is accepted is refused. In between, either outcome
+is allowed. A marker is accepted when that view says armed and no frame has
+been accepted since the block was last armed. Every
 other marker is refused: a marker while disarmed, while a frame is in progress,
 during its processing or output, or within the synchronizer's delay after
 arming. A refused marker's word is treated like any other word: it belongs to
@@ -292,7 +296,9 @@ DISARM disarms the block. STATUS appends a status record (5.4).
 Packets execute one at a time, in order, and only between frames. While a frame
 is in progress (from its accepted marker to the hand-over of its record's last
 beat to the result path) the block takes no command word, and cmd_tready stays
-low once the command buffer is full.
+low once the command buffer is full. A STATUS packet executes only when its
+record can enter the result buffer, so while the host stalls the result stream
+the packets behind it wait.
 
 A packet that arrives while the block is armed, malformed or not, disarms it
 before the packet executes. A marker that comes more than 300 ns after the packet's first word is
@@ -305,7 +311,9 @@ This covers the cases where requests meet:
 =================================== =================================================
 Case                                Outcome
 =================================== =================================================
-Any packet during a frame           Waits; executes after the frame's record
+Any packet during a frame           Waits; the block does not arm again after the
+                                    frame, and the packet executes after the
+                                    frame's record
 ARM or DISARM mid-frame             As above; ARM then starts a new count
 Packet while armed, no frame        Block disarms, then the packet executes
 Marker in the same window           That frame completes first, then the packet
@@ -393,7 +401,8 @@ t[i]:
 5. PULSE_OK is set when ``PQ >= PC_THR``.
 
 PQ is the squared normalized cross-correlation in 1/256. A reference pulse
-correlation of 0.8 corresponds to PC_THR 164.
+correlation of 0.8 gives PQ 163, so PC_THR 163 passes correlations of 0.798
+and above.
 
 5.4 Record formats
 ------------------
@@ -492,12 +501,19 @@ smp_rst_n     The timestamp counter restarts, the sample buffer is emptied on bo
               sides, and the refused-marker count restarts. A frame that is still
               taking samples is abandoned, and the block sends its ABORTED record
               and then arms again as its ARM count allows. A frame that has taken
-              all its samples completes normally.
+              all its samples completes normally. A frame whose last word is
+              sampled 64 ns or more before smp_rst_n falls has taken all its
+              samples, and one with a later last word may be abandoned. A marker
+              sampled less than 50 ns before smp_rst_n falls may be lost with the
+              sample buffer, with no record and no step of SEQUENCE or of the ARM
+              count.
 host_rst_n    The command buffer is emptied on both sides, and a partly received
               packet is dropped without counting an error. If that packet was a
-              CODE, SIGNS or TEMPLATE packet, its target is marked invalid. The
-              result buffer is emptied, and the rest of a record that was being
-              output is dropped. The next record is sent whole, and the first
+              CODE, SIGNS or TEMPLATE packet, its target is marked invalid. A
+              packet that arrived while the block was armed may have disarmed it
+              before the reset dropped it. Records waiting in the result buffer
+              are dropped, with the rest of a record being output. A frame whose
+              record has not begun to enter the buffer sends it whole. The first
               command word after the reset starts a new packet. Other settings
               and frames are not affected.
 ============= =========================================================================
@@ -507,7 +523,11 @@ low while host_rst_n or core_rst_n is asserted and until the release has passed
 the host-side synchronizer. res_tvalid is low under the same condition. Sample
 words are ignored, and markers neither accepted nor counted, while smp_rst_n or
 core_rst_n is asserted and until the release has passed the sample-side
-synchronizer.
+synchronizer. If the release is at least 1 ns away from a rising smp_clk edge,
+markers sampled on the first two rising edges after it are ignored, and later
+ones are counted or accepted as in section 3.3. After smp_rst_n alone, or
+host_rst_n alone that dropped no packet, a block that was armed with no frame
+in progress accepts a marker that comes 300 ns or more after the release.
 
 7 Test mode
 ===========
@@ -523,4 +543,6 @@ Test mode opens every clock gate inside the units, including those of each
 sample, command and result FIFO entry, so that capture clocks every flop.
 With test_mode at 1 and scan_en at 0 every FIFO entry therefore loads on each
 scan_clk edge, and only a one-word packet or record passes the FIFOs intact.
-Functional traffic in test mode is limited to such single words.
+Functional traffic in test mode is limited to such single words. The host
+holds cmd_tdata and cmd_tlast after each word and sends the next word no
+sooner than 100 scan_clk cycles later.

@@ -16,8 +16,6 @@ CORE_PERIOD_NS   = 7.1428
 SAMPLE_PERIOD_NS = 8.0128
 COUNT_MAX        = 0xFFFF
 REFUSED_MAX      = 255
-CLIP_LOW         = -128
-CLIP_HIGH        = 127
 
 #   name          low   high   checked only with STS
 CONFIG_RANGES = (
@@ -42,12 +40,6 @@ def unpack(words, first, count):
         raise ValueError("sample words run short")
     pairs = np.frombuffer(data, dtype=np.int8).reshape(-1, 2).astype(np.int64)
     return pairs.T.copy()
-
-
-def clipped_values(words, count):
-    """Number of I and Q values at -128 or 127 in words[0:count]."""
-    values = unpack(words, 0, count)
-    return int(np.count_nonzero((values == CLIP_LOW) | (values == CLIP_HIGH)))
 
 
 # ----------------------------------------------------------------------------
@@ -410,9 +402,6 @@ class Block:
         window = 4 * self.lanes
         sts = settings["sts_segs"] > 0
 
-        # Clipping count over every word that the frame takes
-        clipped = clipped_values(words, self.frame_words())
-
         # Ipatov CIR
         x = unpack(words, 0, settings["n_acc"] * n)
         accumulated = accumulate(x, settings["n_acc"], size)
@@ -423,10 +412,10 @@ class Block:
 
         fields = {
             "ip_sat": ip_sat, "sts_sat": False, "fp_out": False, "pulse_ok": pq >= settings["pc_thr"],
-            "sts": sts, "aborted": False, "clip": clipped > 0,
+            "sts": sts, "aborted": False,
             "fp_ip": fp_ip, "fp_sts": 0, "pq": pq,
             "peak_ip": peak_ip, "mag_ip": mag_ip, "peak_sts": 0, "mag_sts": 0,
-            "taps_ip": size, "taps_sts": 0, "clipped": clipped,
+            "taps_ip": size, "taps_sts": 0,
             "ipatov": list(zip(cir[0].tolist(), cir[1].tolist())), "sts_cir": [],
         }
         if not sts:

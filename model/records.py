@@ -28,7 +28,6 @@ FRAME_FIELDS = (
     ("mag_sts",    3,   24,   0),
     ("taps_ip",    4,   10,   0),
     ("taps_sts",   4,   22,  16),
-    ("clipped",    4,   62,  40),
 )
 
 #   name        bit
@@ -39,7 +38,6 @@ FLAGS = (
     ("pulse_ok",   51),
     ("sts",        52),
     ("aborted",    53),
-    ("clip",       54),
 )
 
 # ----------------------------------------------------------------------------
@@ -197,7 +195,7 @@ def decode(beats, strict=True):
             fail(f"header beat {beat} has bits set outside its fields")
     for name, bit in FLAGS:
         fields[name] = bool(words[0] >> bit & 1)
-    if fields["flags"] >> len(FLAGS):
+    if fields["flags"] >> 6:
         fail("reserved flag set")
 
     taps = words[HEADER_BEATS:]

@@ -172,16 +172,3 @@ def pack(real, imag):
     if len(data) % 16:
         raise ValueError("sample count is not a multiple of 8")
     return [int.from_bytes(data[offset:offset + 16], "little") for offset in range(0, len(data), 16)]
-
-
-def set_values(word, values):
-    """word with some of its 16 I and Q values replaced.
-
-    values maps a position to a value from -128 to 127. Position 2 * s is I of
-    sample s and position 2 * s + 1 its Q, as the word's bytes run.
-    """
-    for position, value in values.items():
-        if not 0 <= position < 16 or not -128 <= value <= 127:
-            raise ValueError(f"no value {value} at position {position}")
-        word = word & ~(0xFF << 8 * position) | (value & 0xFF) << 8 * position
-    return word

@@ -5,12 +5,12 @@
 SIGNOFF_CORES ?= 8
 CHECK_OUT     := build/signoff
 
-.PHONY: test test-model test-units test-crossing test-lanes24 test-function test-early test-eco-function \
-        test-eco-early
+.PHONY: test test-model test-units test-crossing test-reset-domains test-lanes24 test-function test-early \
+        test-patched-function test-patched-early
 
-test: test-model test-units test-crossing test-lanes24 test-function ci-place test-early test-eco-function \
-      test-eco-early
-	@echo "test: 10 passed, 0 failed"
+test: test-model test-units test-crossing test-reset-domains test-lanes24 test-function ci-place test-early \
+      test-patched-function test-patched-early
+	@echo "test: 11 passed, 0 failed"
 
 # Reference model and unit benches
 test-model:
@@ -24,6 +24,11 @@ test-units:
 # cannot carry because it sees only the ports
 test-crossing:
 	python3 tests/crossing/run_crossing_hold.py
+
+# Registers that sample another reset's asynchronous clear, in the patched
+# sources that the layout is built from
+test-reset-domains: $(PATCHED)/design.json
+	$(MAKE) --no-print-directory reset-domains RESET_DESIGN=$(PATCHED)/design.json
 
 include tests/lanes24/lanes24.mk
 
@@ -39,16 +44,14 @@ test-early: ci-place
 	signoff run signoff/bimini_cir.toml --early build/bimini_cir/1_synth.v -D slice_views=build/bimini_cir/views \
 	  --out $(CHECK_OUT)/ci_early_top -j $(SIGNOFF_CORES)
 
-# The ECO of release 1.1: bench, mutants and coverage of the patched copy,
-# and its synthesized netlist before layout
-test-eco-function:
-	$(MAKE) --no-print-directory eco-copy
-	python3 build/eco1/model/selfcheck.py
-	signoff run signoff/bimini_cir_eco1.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/ci_eco1_function \
-	  -j $(SIGNOFF_CORES)
+# The top laid out from the patched sources: bench, mutants and coverage of
+# the copy, and its synthesized netlist before layout
+test-patched-function: $(PATCHED)/design.json
+	python3 $(PATCHED)/model/selfcheck.py
+	signoff run signoff/bimini_cir_patched.toml --only lock,design,bench,mutants,coverage \
+	  --out $(CHECK_OUT)/ci_patched_function -j $(SIGNOFF_CORES)
 
-test-eco-early: test-early
-	$(MAKE) --no-print-directory eco-synth SLICE_VIEWS=placed
-	signoff run signoff/bimini_cir_eco1.toml --early build/eco1/bimini_cir/1_synth.v -D slice_views=build/bimini_cir/views \
-	  -D slice_lef=cir_slice.lef \
-	  --out $(CHECK_OUT)/ci_early_eco1 -j $(SIGNOFF_CORES)
+test-patched-early: test-early
+	$(MAKE) --no-print-directory patched-synth SLICE_VIEWS=placed
+	signoff run signoff/bimini_cir_patched.toml --early $(PATCHED_TOP)/1_synth.v -D slice_views=build/bimini_cir/views \
+	  -D slice_lef=cir_slice.lef --out $(CHECK_OUT)/ci_early_patched -j $(SIGNOFF_CORES)
