@@ -5,8 +5,10 @@
 # The released sources stay as locked. The clipping count and the reset and
 # test-mode mends are patches, which make applies to a copy, and the top is
 # laid out anew from that copy by the release's flow.
+# The copy is written anew whenever a source or patch changes, so the layout
+# lives beside it, not in it.
 PATCHED     := build/patched
-PATCHED_TOP := $(PATCHED)/bimini_cir
+PATCHED_TOP := build/bimini_cir_patched
 PATCHES     := eco/rtl.patch eco/rtl_resets.patch eco/model.patch eco/tests.patch eco/tests_resets.patch
 
 PATCHED_TARGETS := $(addprefix patched-,$(STAGES))
@@ -17,7 +19,7 @@ PATCHED_TARGETS := $(addprefix patched-,$(STAGES))
 # Patched sources
 # -----------------------------------------------------------------------------
 
-PATCHED_SOURCES := $(shell git ls-files rtl tb tests model design.json 2>/dev/null)
+PATCHED_SOURCES := $(shell git ls-files rtl tb tests/gen_cases.py tests/cases model design.json 2>/dev/null)
 
 $(PATCHED)/design.json: eco/make_copy.py $(PATCHES) $(PATCHED_SOURCES)
 	python3 eco/make_copy.py $(PATCHED) $(PATCHES)
@@ -30,7 +32,7 @@ patched-copy: $(PATCHED)/design.json
 
 # The flow reads one file, so the patched top's functional constraints are
 # the release's with the reset paths of the mend appended.
-PATCHED_SDC := $(PATCHED)/bimini_cir.sdc
+PATCHED_SDC := $(PATCHED_TOP)/bimini_cir.sdc
 
 $(PATCHED_SDC): constraints/bimini_cir.sdc constraints/bimini_cir_resets.sdc
 	@mkdir -p $(@D)

@@ -21,9 +21,9 @@ slice_lef   = "cir_slice_antenna.lef"
 
 # The netlist of the patched sources and their layout, both from the
 # release's flow
-synth = "build/patched/bimini_cir/1_synth.v"
-odb   = "build/patched/bimini_cir/6_final.odb"
-gds   = "build/patched/bimini_cir/6_final.gds"
+synth = "build/bimini_cir_patched/1_synth.v"
+odb   = "build/bimini_cir_patched/6_final.odb"
+gds   = "build/bimini_cir_patched/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
