@@ -79,7 +79,8 @@ File under ``build/handoff/``                Content                            
 ``lib/bimini_cir_{slow,typ,fast}.lib``       Timing model a corner (section 9)            8aa1674
 ``netlist/bimini_cir.v``                     Routed netlist without fill cells            8aa1674
 ``spef/bimini_cir_{slow,typ,fast}.spef``     Parasitics of the block's own nets           8aa1674
-``sdc/bimini_cir.sdc``                       Functional constraints                       current
+``sdc/bimini_cir.sdc``                       Functional constraints, reset false path     current
+                                             appended (8.1)
 ``sdc/bimini_cir_shift.sdc``                 Scan shift constraints                       current
 ``gds/cir_slice.gds``, ``lef/cir_slice.lef`` Slice layout and abstract                    8aa1674, signed-off
                                                                                           layout
@@ -329,13 +330,24 @@ so the chip need not balance core_clk against its own registers.
 6 Resets
 ========
 
-The block has one active-low reset port for each functional domain. Each is
-asserted asynchronously into every domain it reaches and released there
-through a two-stage ``reset_sync`` in that domain. Each reset must be held low
-for at least 40 ns, four periods of host_clk, with all three functional clocks
-running. That covers the release in every domain, the four-stage armed
-handshake and the pointer synchronizers of each buffer that it clears. The
-resets reached in each domain are listed below.
+The block has one active-low reset port for each functional domain.
+``core_rst_n`` is asserted asynchronously in every domain and released
+through a two-stage ``reset_sync`` in each. ``smp_rst_n`` and ``host_rst_n``
+are sampled by a two-stage ``port_reset_sync`` in every domain that they
+reach, so they are asserted and released on a clock edge of that domain, two
+to three edges after the pin changes. Only ``core_rst_n`` clears the stages
+of a ``port_reset_sync`` asynchronously. The timestamp reset comes from
+``smp_rst_n`` alone, through a ``port_reset_sync`` with no asynchronous
+clear.
+
+A port reset leaves the FIFO pointers alone and empties each FIFO that it
+reaches with a flush token (bimini-cir specification, section 5.3). Each
+reset must be held low for at least 40 ns, four periods of host_clk, with all
+three functional clocks running. The length is needed because the port
+resets are sampled. It lets every domain that a port reset reaches sample it,
+and lets the read side of each FIFO enter its own reset before the write
+side's token arrives. The logic that each reset reaches in each domain is
+listed below.
 
 ============= =============================== =============================== ===============================
 Port          core_clk domain                 smp_clk domain                  host_clk domain
@@ -344,12 +356,24 @@ core_rst_n    All core logic and the four     Sample FIFO write side, marker  Co
               slices. Sample FIFO read side.  logic, refused count. The       with their FIFO sides
               Command FIFO read side, packet  timestamp keeps running.
               state and output ring.
-smp_rst_n     Sample FIFO read side. The      Sample FIFO write side, marker  none
-              sequencer sees the sample side  logic, refused count and the
-              in reset.                       timestamp counter
-host_rst_n    Command FIFO read side, packet  none                            Command slave and result master
-              state and output ring                                           with their FIFO sides
+smp_rst_n     Sample FIFO read-side flush,    Port registers, marker logic,   none
+              frame length terms and          refused count, sample FIFO
+              ``armed_ack``. The sequencer    write-side flush. The
+              sees the sample side in reset.  timestamp counter, through its
+                                              own ``port_reset_sync``.
+host_rst_n    Command FIFO read-side flush    none                            Command slave, result master,
+              and packet state, output ring,                                  command FIFO write-side flush,
+              result FIFO write-side flush                                    result FIFO read-side flush.
+                                                                              The pin gates ``cmd_tready``
+                                                                              and ``res_tvalid``.
 ============= =============================== =============================== ===============================
+
+``cmd_tready`` and ``res_tvalid`` are the outputs of their flops gated by the
+``host_rst_n`` pin itself. Both fall as soon as ``host_rst_n`` falls, before
+the host_clk domain has sampled it, and as soon as ``core_rst_n`` falls,
+through the flops' asynchronous clear. The hand-off constraints make the path
+from ``host_rst_n`` to the two outputs false, because the gate has no clock
+relation (section 8.1). The chip's own constraints need the same exception.
 
 The chip may drive and release the three resets in any order. Inside the
 block the core reset is released in steps, because it spans the die. Its
@@ -359,9 +383,10 @@ that. What each reset does to a frame, to the buffers and to the records, and
 the port behaviour during reset, are given in the interface datasheet,
 section 6. No port accepts a transfer while the logic behind it is in reset.
 
-With ``test_mode`` at 1 every ``reset_sync`` holds its reset inactive. After
-scan the flops hold shift data, so all three resets are asserted before
-functional use.
+With ``test_mode`` at 1 every ``reset_sync`` and ``port_reset_sync`` holds
+its reset inactive, but a low ``host_rst_n`` still holds ``cmd_tready`` and
+``res_tvalid`` low. After scan the flops hold shift data, so all three
+resets are asserted before functional use.
 
 7 Test mode and scan chains
 ===========================
@@ -409,10 +434,13 @@ one-word packets and records (interface datasheet, section 7).
 8.1 Functional mode
 -------------------
 
-``sdc/bimini_cir.sdc`` holds ``test_mode``, ``scan_en`` and ``scan_clk`` at 0.
-It drives every input from ``sg13g2_buf_4`` (pin X), loads every output with
-10 fF, and derates every cell and net delay by 0.95 early and 1.05 late (5%
-OCV). The clocks are listed below.
+The hand-off ``sdc/bimini_cir.sdc`` is ``constraints/bimini_cir.sdc``
+followed by ``constraints/bimini_cir_resets.sdc``, which adds one false path
+from ``host_rst_n`` to ``cmd_tready`` and ``res_tvalid``. It holds
+``test_mode``, ``scan_en`` and ``scan_clk`` at 0. It drives every input from
+``sg13g2_buf_4`` (pin X), loads every output with 10 fF, and derates every
+cell and net delay by 0.95 early and 1.05 late (5% OCV). The clocks are
+listed below.
 
 =========== ============ ==================== ==================
 Clock       Period       Setup uncertainty    Hold uncertainty
@@ -444,8 +472,8 @@ arrives. Its path inside the block takes what the budget leaves after the
 input delay and the uncertainty, so the chip must keep this pin within its
 5.0 ns input delay.
 
-The paths without a clock relation are bounded by ``set_max_delay
--ignore_clock_latency`` and have no hold check. They are listed below.
+The paths without a clock relation are listed below. Those with a bound are
+bounded by ``set_max_delay -ignore_clock_latency`` and have no hold check.
 
 ==================================================== ========== ===================================================
 Paths                                                Bound      Reason
@@ -453,8 +481,10 @@ Paths                                                Bound      Reason
 core_clk to and from smp_clk, core_clk to and from   5.0 ns     A Gray pointer with 0.8 ns of launch skew settles
 host_clk                                                        within the 7.14 ns core_clk period, one bit at a
                                                                 time
-``core_rst_n``, ``smp_rst_n``, ``host_rst_n``        5.0 ns     Asynchronous assertion, released by reset_sync
+``core_rst_n``, ``smp_rst_n``, ``host_rst_n``        5.0 ns     Each reaches the synchronizers of several domains,
+                                                                a ``reset_sync`` or a ``port_reset_sync``
 ``scan_in`` in, ``scan_out`` out                     5.0 ns     Static in operation
+``host_rst_n`` to ``cmd_tready`` and ``res_tvalid``  false      The pin gates both outputs with no clock relation
 ==================================================== ========== ===================================================
 
 No crossing joins smp_clk and host_clk directly (specification, section

@@ -481,12 +481,15 @@ Records leave in the order in which they were produced.
 6 Resets
 ========
 
-Each functional domain has its own reset. Each is asserted asynchronously into
-every domain it reaches and released there through a two-stage synchronizer.
-Each must be held low for at least 40 ns, four periods of host_clk, the slowest
-clock that any reset reaches, with all three functional clocks running. That
-covers the two-stage release in every domain, the four-stage armed handshake
-and the pointer synchronizers of each buffer that it clears.
+Each functional domain has its own reset. core_rst_n is asserted
+asynchronously in every domain and released on a clock edge of each domain.
+smp_rst_n and host_rst_n are sampled on the clock of each domain that they
+reach, so they are asserted and released there on a clock edge, two to three
+edges after the pin changes. Each reset must be held low for at least 40 ns,
+four periods of host_clk, the slowest clock that any reset reaches, with all
+three functional clocks running. The length is needed because smp_rst_n and
+host_rst_n are sampled. A shorter pulse, or one during which a clock stops,
+may be missed by a domain that the reset reaches.
 
 ============= =========================================================================
 Reset         Effect
@@ -518,23 +521,25 @@ host_rst_n    The command buffer is emptied on both sides, and a partly received
               and frames are not affected.
 ============= =========================================================================
 
-No port accepts a transfer while the logic behind it is in reset. cmd_tready is
-low while host_rst_n or core_rst_n is asserted and until the release has passed
-the host-side synchronizer. res_tvalid is low under the same condition. Sample
-words are ignored, and markers neither accepted nor counted, while smp_rst_n or
-core_rst_n is asserted and until the release has passed the sample-side
-synchronizer. If the release is at least 1 ns away from a rising smp_clk edge,
-markers sampled on the first two rising edges after it are ignored, and later
-ones are counted or accepted as in section 3.3. After smp_rst_n alone, or
-host_rst_n alone that dropped no packet, a block that was armed with no frame
-in progress accepts a marker that comes 300 ns or more after the release.
+No port accepts a transfer while the logic behind it is in reset. cmd_tready
+and res_tvalid go low as soon as host_rst_n or core_rst_n is asserted, without
+waiting for a host_clk edge. They stay low while the reset is asserted and on
+the first two rising host_clk edges after its release. Sample words are
+ignored, and markers neither accepted nor counted, while smp_rst_n or
+core_rst_n is asserted. If the release is at least 1 ns away from a rising
+smp_clk edge, markers sampled on the first two rising edges after it are
+ignored as well, and later ones are counted or accepted as in section 3.3.
+After smp_rst_n alone, or host_rst_n alone that dropped no packet, a block
+that was armed with no frame in progress accepts a marker that comes 300 ns
+or more after the release.
 
 7 Test mode
 ===========
 
 In operation test_mode and scan_en are 0. With test_mode at 1, scan_clk clocks
 every flop and every memory in place of the three functional clocks, and every
-reset is held inactive. With scan_en at 1 as well, the eight scan chains shift
+reset is held inactive, except that a low host_rst_n still holds cmd_tready and
+res_tvalid low. With scan_en at 1 as well, the eight scan chains shift
 from scan_in to scan_out. Chains 0 to 3 pass through the four slices in series
 and chains 4 to 7 hold the top's own flops. scan_in and scan_en have an input
 budget of 10 ns and scan_out an output budget of 10 ns against scan_clk.
