@@ -2,8 +2,6 @@
 # bimini_cir_resets.sdc : reset paths of the patched top
 # ============================================================================
 
-# In this top smp_rst_n and host_rst_n are sampled by a port_reset_sync in
-# each domain, so the reset bound above covers the path to its first stage.
 # host_rst_n asserts into the host-side flops on a clock edge, and the pin
 # itself gates cmd_tready and res_tvalid low. That gate has no clock relation:
 # a handshake that the host sees before it falls is one that the flops behind
