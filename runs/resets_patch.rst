@@ -1,0 +1,127 @@
+==========================================
+Reset and test-mode mends, patched layout
+==========================================
+
+Release 1.1's sources (release 1.0 with the clipping-count patch) broke four
+rules of the interface datasheet. Two show in a simulation of the ports, and
+two are reset-domain races that no two-state simulation shows. The released
+sources stay as the lock holds them. The mends are ``eco/rtl_resets.patch``
+and the new cases ``eco/tests_resets.patch``, applied after the clipping
+count's patches to a copy in ``build/patched`` (``make patched-copy``), and
+the top is laid out anew from that copy by the release's flow
+(``make patched-layout``, ``signoff/bimini_cir_patched.toml``). The slice is
+release 1.0's.
+
+1 Defects and mends
+-------------------
+
+=== ============================================= ==========================================================
+No. Defect                                        Mend
+=== ============================================= ==========================================================
+1   host_rst_n left a cut CODE, TEMPLATE or SIGNS  The host side keeps the target of a packet whose header
+    target valid when its header was still in the  was taken and whose cmd_tlast was not, outside
+    command buffer                                 host_rst_n, and sends it with the command buffer's flush
+                                                   token. The core marks it invalid.
+2   In test mode a one-beat record left with       tag1_last loads only with a ring read, so the flag stays
+    res_tlast 0                                    with its word.
+3   host_rst_n cleared core_clk registers          smp_rst_n and host_rst_n enter every domain through a
+    asynchronously that core_rst_n registers       port_reset_sync and assert on a clock edge. Only
+    sample (cfg, cfg_valid, arm_left, sign and     core_rst_n clears asynchronously.
+    ring writes, the settings clock gate)
+4   smp_rst_n cleared the sample FIFO head under   As 3. The FIFO pointers stay on core_rst_n, and a port
+    the sequencer's state register                 reset empties a FIFO with a flush token, up to which the
+                                                   read side drops words. marker_ts and marker_refused
+                                                   change only at an accepted marker.
+=== ============================================= ==========================================================
+
+cmd_tready and res_tvalid are the flops' outputs gated by the host_rst_n pin,
+since the datasheet has them low while host_rst_n is low and the flops now
+clear on a clock edge. ``constraints/bimini_cir_resets.sdc`` makes the path
+from the pin to the two outputs false: the sdc limit allows no maximum delay
+over 5 ns, which the outputs' 4.5 ns external delay would leave at 0.5 ns.
+The locked bench checks both outputs low at every host_clk edge while
+host_rst_n is low.
+
+2 Checks before and after the mends
+-----------------------------------
+
+The reset-domain check (``checks/reset_domains.py``) lists every register
+that loads from a register or logic that another reset clears
+asynchronously. The bench runs are sign-off's (``--only lock,design,bench``)
+with the new cases, on release 1.1's sources and on the patched copy.
+
+======================= ===================================== =====================================
+Run                     Release 1.1's sources                 Patched copy
+======================= ===================================== =====================================
+reset domains           FAIL, 136 registers (rd_release11)    PASS, 0 registers (rd_patched)
+bench, 12 runs          FAIL in reset_mid and review_commands PASS, 18 of 18 items (pbench1)
+                        (bench_before)
+reset_x (Icarus)        not run                               PASS, no unknown control sample
+                                                              (chk_reset)
+mutants, coverage       not run                               PASS both (pfunction)
+======================= ===================================== =====================================
+
+The failing lines on release 1.1's sources::
+
+  fail run/test=review_commands: BENCH FAIL: case test_mode_status_last at 156367.006 ns:
+       record 0 beat 0 field tlast: expected 5a07000100000000 (mask ffffffffffffffff, tlast 1),
+       got 5a07000100000000 (tlast 0)
+  fail run/test=reset_mid: BENCH FAIL: case host_reset_cut_code at 81232.459 ns:
+       record 1 beat 0 field CODE_OK: expected 5a0d000000000001 (mask ffffffffffffffff, tlast 1),
+       got 5a0f000000000001 (tlast 1)
+
+The bench stops at its first failure. Run one at a time on release 1.1's
+sources, host_reset_cut_template, host_reset_cut_signs and
+host_reset_cut_code_idle fail on TPL_OK, SIGN_OK and CODE_OK, and
+host_reset_cut_code_parsed (header already at the parser) passes, as it
+should. The reset-domain list on release 1.1 names, among others, every
+register of defects 3 and 4; its self-test fails a two-register design with
+two resets on every call.
+
+Mutants: two control mutants survive, ``u_pulse_check.done`` never reset and
+the inverted ``FLAG`` case match in ``u_first_path.fp_out``. Both survived on
+release 1.0 too, and no port shows either (``runs/bimini_cir_mutants.rst``).
+
+3 Layout
+--------
+
+``patched_dev`` is ``make patched-layout THREADS=8`` at 4a262d3 on the
+development build, with the slice of the killed clean-clone run ``r12rel2``
+(its stages through views, at 703ff33, copied into the build). Worst slack
+at slow and hold after each step, from the stage logs
+(``build/bimini_cir_patched/logs``):
+
+LAYOUT_TABLE
+
+4 First-path magnitude stage
+----------------------------
+
+The worst setup path at every step runs through ``u_first_path``, from
+``big_a_s1`` to ``mag_a_s2`` (the magnitude add of the first-path search,
+``larger + lesser / 2`` in ``rtl/first_path.sv``), a unit that no patch
+touches. At synthesis, with ideal clocks and no wires, that path arrives at
+4.63 ns in the patched netlist and at 3.53 ns in release 1.0's netlist
+synthesized on the same machine (``r12rel2``, ``make top-synth``). Both are
+carry chains: Yosys turns the four-operand add into a ``$macc`` cell, which
+its ``maccmap`` expands without the Han-Carlson map of ``flow/synth.tcl``,
+and ABC maps the chain differently in the two netlists (nand2 and nand3 in
+release 1.0, nand2 and o21ai here). ABC's script takes no delay target
+(``ABC_CLOCK_PERIOD_PS`` of 6,000, 4,000 and 3,000 ps gave the same netlist).
+
+Trial ``exp_macc``: a scratch copy of the synthesis script with
+``maccmap -unmap`` ahead of the fine synthesis, so that the 11 multi-operand
+adds of the top become ``$alu`` cells with the Han-Carlson map. The path
+then arrives at 4.11 ns at synthesis, and the top, taken through global
+route at 6 threads with the same flow, read:
+
+============= ========================== ==========================
+Step          patched_dev                exp_macc
+============= ========================== ==========================
+place         -1.498 ns, TNS -10.3 ns    -0.810 ns, TNS -69.8 ns
+cts           -1.689 ns, TNS -53.0 ns    -0.600 ns, TNS -75.3 ns
+grt           -1.418 ns, TNS -28.1 ns    -0.599 ns, TNS -36.3 ns
+============= ========================== ==========================
+
+At global route the trial's worst path moves to the first-path unit's first
+stage (``pair_a`` to ``u_first_path.half_a_s1``). The trial was stopped
+there. It is not part of the flow.
