@@ -17,7 +17,7 @@ level_sdc        = $(if $(filter bimini_cir,$(1)),$(PATCHED_SDC),constraints/$(1
 TOP_CHECKS := TOP_DB=$(HANDOFF_TOP)/6_final.odb TOP_NETLIST=$(HANDOFF_TOP)/6_final.v \
               TOP_SPEF=$(HANDOFF_TOP)/6_final.spef TOP_LAYOUT=$(HANDOFF_TOP)/6_final.gds \
               TOP_SIGNOFF=$(HANDOFF_SIGNOFF) BLOCK_VIEWS_DIR=$(HANDOFF_TOP)/views \
-              RESET_DESIGN=$(PATCHED)/design.json IDLE_BENCH=$(PATCHED)/tb/bimini_cir_tb.sv
+              RESET_DESIGN=$(PATCHED)/design.json IDLE_BENCH=$(PATCHED)/tb/bimini_cir_tb.sv TOP_SDC=$(PATCHED_SDC)
 
 .PHONY: handoff handoff-slice handoff-top signoff signoff-slice signoff-top signoff-patched top-layout \
         layout-checks signoff-checks antenna-views shift-views

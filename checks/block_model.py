@@ -13,7 +13,8 @@ from check_report import Verdict, cannot_run, figure, need_file, signoff_inputs
 from model_compare import clock_edge_constraints, compare, extremes, session_slacks, write_table
 
 # Each mode's constraints and the block's model at a corner
-MODES = {"func":  ("constraints/bimini_cir.sdc", "bimini_cir_{}.lib"),
+# TOP_SDC gives the functional constraints of a top built from other sources
+MODES = {"func":  (os.environ.get("TOP_SDC", "constraints/bimini_cir.sdc"), "bimini_cir_{}.lib"),
          "shift": ("constraints/bimini_cir_shift.sdc", "bimini_cir_shift_{}.lib")}
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")

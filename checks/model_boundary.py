@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_report import Verdict, cannot_run, need_file, signoff_inputs
 from model_compare import clock_edge_constraints, compare, session_slacks, write_table
 
-MODES = {"func": "constraints/bimini_cir.sdc", "shift": "constraints/bimini_cir_shift.sdc"}
+# TOP_SDC gives the functional constraints of a top built from other sources
+MODES = {"func": os.environ.get("TOP_SDC", "constraints/bimini_cir.sdc"), "shift": "constraints/bimini_cir_shift.sdc"}
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 SESSION_SECONDS = 3600

@@ -118,6 +118,16 @@ eco1_final_neighbours    35fe30c  bimini_cir     trace     n/a       n/a       n
 review_patch             3080677  bimini_cir     drt       n/a       n/a       n/a        n/a    0           n/a
 elec5                    3080677  bimini_cir     eco       +0.019    0.000     +0.053     n/a    0           n/a
 fix1_record4             3080677  bimini_cir     eco       +0.070    0.000     +0.057     n/a    n/a         n/a
+rd_release11             b55e3e3  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+rd_patched               b55e3e3  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+bench_before             b55e3e3  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+pbench1                  b55e3e3  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+pfunction                b55e3e3  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+patched_dev              4a262d3  bimini_cir     grt       -1.418    -28.053   +0.091     0      n/a         n/a
+patched_dev              4a262d3  bimini_cir     final     -1.482    -16.800   +0.050     0      n/a         n/a
+patched_signoff          f300b32  bimini_cir     signoff   -1.482    -16.8     SIGNOFF_HOLD     0      SIGNOFF_DRC         n/a
+cir_slice_signoff_7      f300b32  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,680
+exp_macc                 4a262d3* bimini_cir     grt       -0.599    -36.310   +0.101     0      n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as

@@ -91,7 +91,22 @@ development build, with the slice of the killed clean-clone run ``r12rel2``
 at slow and hold after each step, from the stage logs
 (``build/bimini_cir_patched/logs``):
 
-LAYOUT_TABLE
+============================ ========================== ==========================
+Step                         Setup, slow                Hold, worst scene
+============================ ========================== ==========================
+place                        -1.498 ns, TNS -10.3 ns    not timed
+cts                          -1.689 ns, TNS -53.0 ns    +0.057 ns (fast)
+grt                          -1.418 ns, TNS -28.1 ns    +0.091 ns (fast)
+eco, round 0 (extracted)     -1.223 ns, TNS -55.7 ns    -2.165 ns (shift, slow)
+eco, round 1                 -1.389 ns, TNS -15.8 ns    -1.025 ns (shift, slow)
+eco, round 2                 -1.398 ns, TNS -14.4 ns    +0.050 ns (fast)
+eco, round 3 (final)         -1.482 ns, TNS -16.8 ns    +0.050 ns (fast)
+============================ ========================== ==========================
+
+The stage ended with 19 electrical violations (``reports/eco_electrical.rpt``):
+16 slew misses of up to 7.16 ns against 2.51 ns on the loads of
+``_23130_``, an inverter of the test_mode tree that drives 15 loads, and one
+clock buffer of a sample FIFO entry tree with a fanout of 16 against 8.
 
 4 First-path magnitude stage
 ----------------------------
