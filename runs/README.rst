@@ -125,7 +125,7 @@ pbench1                  b55e3e3  bimini_cir     rtl       n/a       n/a       n
 pfunction                b55e3e3  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 patched_dev              4a262d3  bimini_cir     grt       -1.418    -28.053   +0.091     0      n/a         n/a
 patched_dev              4a262d3  bimini_cir     final     -1.482    -16.800   +0.050     0      n/a         n/a
-patched_signoff          f300b32  bimini_cir     signoff   -1.482    -16.8     SIGNOFF_HOLD     0      SIGNOFF_DRC         n/a
+patched_signoff          f300b32  bimini_cir     signoff   -1.482    -16.8     met        0      not ended   n/a
 cir_slice_signoff_7      f300b32  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,680
 exp_macc                 4a262d3* bimini_cir     grt       -0.599    -36.310   +0.101     0      n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============

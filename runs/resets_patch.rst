@@ -140,3 +140,50 @@ grt           -1.418 ns, TNS -28.1 ns    -0.599 ns, TNS -36.3 ns
 At global route the trial's worst path moves to the first-path unit's first
 stage (``pair_a`` to ``u_first_path.half_a_s1``). The trial was stopped
 there. It is not part of the flow.
+
+5 Sign-off of patched_dev
+-------------------------
+
+``patched_signoff`` is ``make signoff-patched THREADS=8`` (``signoff run
+signoff/bimini_cir_patched.toml``) on that layout, from 21:11 UTC, beside
+``make layout-checks`` and the slice's sign-off on this machine
+(``make signoff-slice THREADS=6``: SIGNOFF PASS cir_slice: 30 passed, setup
++0.211 ns, hold +0.067 ns). The failing items, each a row of
+signoff/pending::
+
+  FAIL  antenna      0 of 1 items passed
+        fail nets: 1 nets break an antenna rule: clknet_5_14_0_u_sample_fifo.u_fifo.g_gated.g_entry[8].entry_clk
+        on Metal2 at u_sample_fifo.u_fifo.g_gated.g_entry[8].entry_word[24]_reg/CLK (ratio 298.82, at most 200.00)
+  FAIL  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 16 pins over; worst _25331_/A1 7.156 ns (at most 2.507)
+  FAIL  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -1.4821 ns (at least 0), u_first_path.big_a_s1[0]_reg/Q to
+        u_first_path.mag_a_s2[14]_reg/D; 23 of 15384 endpoints miss, by 16.8 ns in all
+  FAIL  rtl          5 of 6 items passed
+        fail registers: 3354 of 7231 registers' next states differ from the RTL
+        note: 34 registers of the RTL have no partner: u_sample_fifo.u_fifo.wr_bin[0], u_cmd_decoder.last_index[1], ...
+        note: 22 registers of the final netlist have no partner: _46601_, _46604_, _46651_, _46653_, _46656_ and 17 more
+
+Passed: lock, design, size, bench (18 of 18), placement, structure,
+crossings (11 of 11, with the port resets as synchronisers), grid,
+parasitics, corners, equiv, clocks, constrained, exceptions, sdc, coverage,
+power, macros, gatesim (24 of 24), routing, ir and mutants. DRC and LVS had
+not ended when this record was written, and are not judged here.
+
+The electrical misses sit behind ``_23130_``, an inverter of the test_mode
+tree driving 15 loads, which the flow's repair skips because test_mode is
+under case analysis. The antenna miss is on the clock net of one sample FIFO
+entry, whose buffer drives 16 loads against the fanout limit of 8. The RTL
+check's unmatched registers include the new FIFO pointers, tokens and the
+cut-packet registers, which the netlist has under the same names; equivalence
+of the final netlist with its synthesis, the bench and gate simulation pass,
+and the cause of the mismatch was not traced.
+
+The project's checks on the layout (``make layout-checks``): reset domains,
+scan shift, reset_x, slice utilization, channels, hold share, idle power, IR
+drop, TopMetal2 spacing and clock slew pass. Flat timing (``flat2``, with the
+patched constraints) fails on the same setup miss, -1.482 ns at
+``u_first_path.mag_a_s2[14]``; its first run read the release's constraints
+and also reported host_clk -0.407 ns at res_tvalid, the gated path that the
+patched constraints make false. The model boundary check passes. The block
+model, clock tree and offset checks had not ended.
