@@ -518,7 +518,8 @@ host_rst_n    The command buffer is emptied on both sides, and a partly received
               are dropped, with the rest of a record being output. A frame whose
               record has not begun to enter the buffer sends it whole. The first
               command word after the reset starts a new packet. Other settings
-              and frames are not affected.
+              and frames are not affected. host_rst_n is the reset of both
+              streams, so the host holds cmd_tvalid low while it is asserted.
 ============= =========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. cmd_tready
