@@ -143,15 +143,23 @@ patched_dev2             a2df7d4  bimini_cir     drt       n/a       n/a       n
 layout6b                 a2df7d4  bimini_cir     eco       -1.988    -22.170   -1.133     n/a    n/a         n/a
 patched_dev2             dc610d9  bimini_cir     final     -0.575    -1.994    +0.055     0      n/a         n/a
 pfunction2               a2df7d4  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
-psign2                   dc610d9  bimini_cir     signoff   -0.575    -1.993    +0.055     0      not ended   849,260
+psign2                   dc610d9  bimini_cir     signoff   -0.575    -1.993    +0.055     0      n/a         849,260
 exp_noabc                a2df7d4* bimini_cir     grt       -1.234    -6.926    +0.040     0      n/a         n/a
 exp_gpl                  4755d9f* bimini_cir     grt       -0.770    -15.072   +0.038     0      n/a         n/a
+pdrc2                    dc610d9  bimini_cir     signoff   n/a       n/a       n/a        n/a    0           n/a
+pchecks3                 dc610d9  bimini_cir     checks    n/a       n/a       n/a        n/a    n/a         n/a
+pviews4                  35f91de  bimini_cir     views     n/a       n/a       n/a        n/a    n/a         n/a
+pschecks4                35f91de  bimini_cir     checks    -0.575    n/a       +0.054     n/a    n/a         n/a
+exp_comb                 1cb9acd* bimini_cir     grt       -1.496    -14.072   +0.094     0      n/a         n/a
+exp_late                 35f91de* bimini_cir     grt       -0.878    -9.765    +0.086     0      n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as
 they ran; ``runs/eco1_r12.rst``, section 9, gives each trial's rule, and
 ``runs/resets_patch.rst`` (sections 4, 6 and 8) those of the patched top's
-trials. ``slice_check`` reads "same" where its result equals the slice's
+trials. ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
+``pschecks4``'s WNS and hold are the flat timing check's worst setup and
+hold over both levels. ``slice_check`` reads "same" where its result equals the slice's
 earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,
 stopped after round 1, whose figures it gives. The
 DRC column of the hold trials gives the patch route's violations when the

@@ -377,3 +377,114 @@ goals. Hold meets in every scene, +0.0545 ns at fast in shift.
   Setup at typ and fast meets (+1.980 and +3.017 ns).
 * rtl is open on its row, with the same counts as on ``patched_dev``: 3,354
   of 7,231 registers, 34 RTL and 22 netlist registers without a partner.
+
+10 DRC, views and the project's checks of patched_dev2
+------------------------------------------------------
+
+``pdrc2`` is ``signoff run signoff/bimini_cir_patched.toml --only drc``
+(3 cores) on ``patched_dev2``: drc PASS, 3 of 3 items, 4,445 s, with the
+slice and the two SRAM macros as black boxes (the slice passed in its own
+run) and density not checked, as the command notes.
+
+``make layout-checks`` (``pchecks3``) gives CHECKS PASS: scan shift through
+every chain of both levels, no register in the reset-domain check, the
+four-state reset, slice utilization (51.74%) and channels, hold-buffer share
+(4.81% of the top, 2.86% of the block), idle power (14.154 mW, 8.85% of the
+workload's 159.951 mW), IR drop (0.485% on VDD across both levels at
+1.08 V), TopMetal2 spacing and clock slew.
+
+The views stage of the patched top first stopped in flow/model_checks.py
+(``pschecks3``): the host_rst_n gate on ``cmd_tready`` and ``res_tvalid``
+gives the model a combinational arc from host_rst_n, whose spread between
+the latest and earliest arrival flow/model_checks.tcl did not measure. It
+now measures every path from a data input to an output, and it removes the
+data inputs' delays first: write_model_checks leaves them set against its
+last clock, unset_input_delay without ``-clock`` does not remove them, and
+they had made the earliest host_clk arrival at ``cmd_tready`` 1.167 ns in
+place of 2.114 ns at slow. On ``patched_dev2``'s slow views every other row
+of the table stayed within 0.1 ps. The spreads of the new arcs are 0.0 to
+9.5 ps in the three corners' tables. ``make patched-views THREADS=8 VIEW_THREADS=3 SLICE_VIEWS=given``
+(``pviews4``, at 35f91de's flow) then wrote the three models. An earlier
+attempt of the previous session's (``pviews3``) had failed on a table that a
+concurrent views run of ``pschecks3`` was writing at the same time.
+
+``make signoff-checks`` (``pschecks4``) on sign-off's netlists and
+parasitics of ``patched_dev2``:
+
+============== ======= =========================================================
+Check          Verdict Figures
+============== ======= =========================================================
+flat timing    FAIL    setup -0.575 ns at slow on ``u_first_path.mag_a_s2[23]``,
+                       the path of sign-off's slack check, and no other miss;
+                       worst hold +0.054 ns (shift, fast); host_clk setup
+                       +0.110 ns and smp_clk +0.269 ns at slow
+model boundary PASS    1,148 slice pins in function and 1,152 in shift, the
+                       slice's model at most 0.008 ns optimistic
+block model    FAIL    the top's functional models pass (232 ports, at most
+                       0.009 ns optimistic); the shift models miss on two
+                       ports against 0.010 ns: hold at ``scan_in[3]``, 0.032 ns
+                       optimistic at slow and 0.017 ns at fast, and the bound
+                       on ``host_rst_n``, 0.025 ns at slow
+clock tree     FAIL    core_clk insertion 5.473 ns against 5.1 ns, skew 0.689 ns
+                       in a main group of 14,004 of 14,053 sinks (mean
+                       4.863 ns), 49 offsets; smp_clk 2.536 / 0.324 ns, host_clk
+                       1.641 / 0.292 ns
+offsets        PASS    49 scheduled offsets, at most 0.610 ns
+============== ======= =========================================================
+
+The three slice shift models that the block model's dependencies wrote again
+with 35f91de's script have the SHA-256 that release 1.1's hand-off manifest
+records for them. The block model's two shift misses are not traced. The
+functional models, which the host_rst_n arcs are part of, pass.
+
+The clock tree check holds every core_clk sink, top registers included, to
+5.1 ns; the specification's limit reads "from the port to any slice sink".
+The slice sinks reach 4.97 ns (2.99 ns to ``u_slice2``'s clock pin and
+1.98 ns inside the slice). The late top sinks are registers of the west copy
+of the command decoder's settings gate, at (410, 1,557) um: its 531 sinks
+arrive at 5.03 to 5.47 ns. The 49 after 5.2 ns, 24 ``code`` and 25
+``pulse_template`` registers, hang below two buffers of the gate's tree.
+One (``clkbuf_4_14__f``) drives a repeater (``wire19612``) that feeds two
+leaves at the north edge (x 616 and 681 um, y 2,375 um) and three beside
+the gate, about 1,000 um apart; the other (``clkbuf_4_15__f``) feeds leaves
+along the north edge from x 738 to 1,522 um. The whole
+tree is later than release 1.0's (main-group mean 4.863 ns against
+4.038 ns): at the tree stage the latest branch below the east tap is the
+settings gate's east copy, 206 sinks over the east column's whole height
+(y 38 to 2,412 um) with a mean of 4.711 ns and no delay cell, and every
+other branch is delayed to it (``4_cts.log``: "latest mean arrival
+4.711 ns after the shared delay"; the balance record of the first tree gave
+3.858 ns). The trials ``exp_noabc`` and ``exp_gpl`` had the same branch
+latest, at 4.639 and 4.549 ns.
+
+11 Trial with both changes of section 8
+---------------------------------------
+
+Trial ``exp_comb``: a checkout of 1cb9acd whose global placement adds
+``-timing_driven_net_weight_max 4`` (as ``exp_gpl``), with ``exp_noabc``'s
+synthesized netlist, taken through global route at 6 threads in a build of
+its own with ``BUFFER_CHAIN_LIMIT=2``. It met setup after repair at
+placement (0.000 ns), and read -0.675 ns (TNS -9.23 ns) after the tree and
+-1.496 ns (TNS -14.1 ns) at global route, with no overflow. The worst paths
+after the tree and at global route end in the command decoder
+(``u_cmd_decoder.cfg_stage[119]`` and ``u_cmd_decoder.span_ok``), as in
+``exp_noabc``; the settings gate's east copy was again the latest branch
+(251 sinks, 4.542 ns). The trial was stopped at global route and is not part
+of the flow.
+
+Trial ``exp_late``: a checkout of 35f91de whose tree stage leaves the
+branches of the settings gate's two copies out of the balance (they neither
+set the latest mean nor get delay cells), with ``patched_dev2``'s
+synthesized netlist, taken through global route at 8 threads in a build of
+its own. The latest mean below the taps fell from 4.711 to 4.532 ns (now
+the analysis gate's, 978 sinks), and the latest core_clk register at the
+tree stage, on placement parasitics, from 5.712 to 5.429 ns; it is still a
+``pulse_template`` register of the settings gate's west copy, whose own
+tree is that late. Setup read -0.863 ns (TNS -24.6 ns) after the tree and
+-0.878 ns (TNS -9.77 ns) at global route, with no overflow, against
+``patched_dev2``'s -0.863 and -0.924 ns; its placement was not byte for
+byte ``patched_dev2``'s (-0.047 against -0.124 ns after repair). Leaving the
+settings branches out of the balance therefore does not bring core_clk
+under 5.1 ns by itself; the west copy's registers, spread from the gate to
+the north edge, need a tree of their own nearer them. The trial was stopped
+at global route and is not part of the flow.
