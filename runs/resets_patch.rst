@@ -434,8 +434,25 @@ offsets        PASS    49 scheduled offsets, at most 0.610 ns
 
 The three slice shift models that the block model's dependencies wrote again
 with 35f91de's script have the SHA-256 that release 1.1's hand-off manifest
-records for them. The block model's two shift misses are not traced. The
-functional models, which the host_rst_n arcs are part of, pass.
+records for them. The functional models, which the host_rst_n arcs are part
+of, pass. Of the two shift misses:
+
+* ``scan_in[3]`` is off by about 0.03 ns in both directions (setup 0.032 ns
+  pessimistic, hold 0.032 ns optimistic at slow, and 0.025 ns pessimistic
+  in the functional bound), which points at the port's net: its first cell, the
+  repeater ``wire4778`` (``sg13g2_buf_8``), stands at (406.56, 816.48) um,
+  816 um from the pin at (468.38, 0) um, and the model gives the pin
+  0.1476 pF, where ``scan_in[0]`` to ``[2]`` have their repeaters within
+  80 um of their pins and 0.014 to 0.018 pF. The model lumps that net's
+  load at the port, while the flat timing sees its resistance. This was
+  read from the final database and the model; no timing run isolated it.
+* the ``host_rst_n`` bound differs only in shift mode, whose constraints
+  (``constraints/bimini_cir_shift.sdc``) lack the functional constraints'
+  false path from host_rst_n to ``cmd_tready`` and ``res_tvalid``, so the
+  new combinational arc is bounded there. Its model rows do not vary with
+  the input's slew (write_timing_model writes the arc at one input slew, and
+  flow/model_checks.py repeats it at each clock slew), which may account for
+  the 0.025 ns; this is not traced.
 
 The clock tree check holds every core_clk sink, top registers included, to
 5.1 ns; the specification's limit reads "from the port to any slice sink".
