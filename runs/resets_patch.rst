@@ -474,6 +474,27 @@ other branch is delayed to it (``4_cts.log``: "latest mean arrival
 3.858 ns). The trials ``exp_noabc`` and ``exp_gpl`` had the same branch
 latest, at 4.639 and 4.549 ns.
 
+The routed rounds then add to it. In eco round 1 the east column measured
+0.959 ns early against the west (``5_3_eco.log``), and the eco stage's
+column balance, which adjusts the east tap's line alone, put 0.94 ns of
+cells there (``core_clk_east_delay``: a ``sg13g2_dlygate4sd3_1``, a
+``sg13g2_buf_4`` after round 2's trim, and the ``sg13g2_buf_16`` at the
+loads). On the west side the tree stage's delay stands in front of the
+slices and the top's branches alike (``core_clk_balance19655`` to ``57`` and
+``shared_delay19650`` to ``51``, 1.26 ns) and, below the west tap, in front
+of the top's branches alone (``shared_delay19652`` to ``54``, 1.30 ns). A
+probe in OpenSTA on sign-off's netlist and slow extraction (``clk_probe``,
+``runs/clk_probe.tcl``, output in ``runs/clk_probe.txt``; cell swaps only,
+the parasitics unchanged) read the latest top register,
+``pulse_template[125]``, at 5.473 ns as the check does; with the east line's
+delay gate and the two delay gates below the west tap swapped for
+``sg13g2_buf_4``, it read 4.512 ns, an east analysis register 4.460 ns
+against 5.053 ns, and the slice clock pins unchanged at 2.94 to 3.00 ns (slice
+sinks 4.97 ns). The routed tree therefore carries about 0.9 ns that it does
+not need. Taking it out needs the slices' branch in step, since the slices
+would otherwise arrive about 0.9 ns after the top's registers; the probe
+is not a layout, and it changes no file of the project.
+
 11 Trial with both changes of section 8
 ---------------------------------------
 
