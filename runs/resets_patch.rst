@@ -449,10 +449,14 @@ of, pass. Of the two shift misses:
 * the ``host_rst_n`` bound differs only in shift mode, whose constraints
   (``constraints/bimini_cir_shift.sdc``) lack the functional constraints'
   false path from host_rst_n to ``cmd_tready`` and ``res_tvalid``, so the
-  new combinational arc is bounded there. Its model rows do not vary with
-  the input's slew (write_timing_model writes the arc at one input slew, and
-  flow/model_checks.py repeats it at each clock slew), which may account for
-  the 0.025 ns; this is not traced.
+  new combinational arc is bounded there. The bounded path is host_rst_n
+  to ``res_tvalid`` through the gate: 0.839 ns in the model against
+  0.864 ns flat at slow (``report_checks`` in both sessions of the check,
+  with its constraints that count clock latency). The arc's model rows do
+  not vary with the input's slew (write_timing_model writes the arc at one
+  input slew, and flow/model_checks.py repeats it at each clock slew), while
+  the flat session drives the port from the constraints' driving cell; that
+  is the likely cause, and no run has isolated it.
 
 The clock tree check holds every core_clk sink, top registers included, to
 5.1 ns; the specification's limit reads "from the port to any slice sink".
