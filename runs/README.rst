@@ -153,6 +153,7 @@ pschecks4                35f91de  bimini_cir     checks    -0.575    n/a       +
 exp_comb                 1cb9acd* bimini_cir     grt       -1.496    -14.072   +0.094     0      n/a         n/a
 exp_late                 35f91de* bimini_cir     grt       -0.878    -9.765    +0.086     0      n/a         n/a
 clk_probe                8e39e57  bimini_cir     trace     n/a       n/a       n/a        n/a    n/a         n/a
+slice_spreads            35f91de  cir_slice      views     same      same      same       same   same        same
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as

@@ -402,7 +402,9 @@ data inputs' delays first: write_model_checks leaves them set against its
 last clock, unset_input_delay without ``-clock`` does not remove them, and
 they had made the earliest host_clk arrival at ``cmd_tready`` 1.167 ns in
 place of 2.114 ns at slow. On ``patched_dev2``'s slow views every other row
-of the table stayed within 0.1 ps. The spreads of the new arcs are 0.0 to
+of the table stayed within 0.1 ps, and the slice's slow table comes out byte
+for byte as its views stage wrote it (``slice_spreads``,
+``runs/slice_spreads.tcl``). The spreads of the new arcs are 0.0 to
 9.5 ps in the three corners' tables. ``make patched-views THREADS=8 VIEW_THREADS=3 SLICE_VIEWS=given``
 (``pviews4``, at 35f91de's flow) then wrote the three models. An earlier
 attempt of the previous session's (``pviews3``) had failed on a table that a
