@@ -501,6 +501,19 @@ not need. Taking it out needs the slices' branch in step, since the slices
 would otherwise arrive about 0.9 ns after the top's registers; the probe
 is not a layout, and it changes no file of the project.
 
+The cause of the east column's 0.96 ns is the tree stage's wire estimate.
+The tree stage balances on placement parasitics, with the platform's clock
+wire resistance of 2.49 ohm/um, close to Metal2's, while the routed trunk
+across the slice column runs on upper layers. The probe
+``clock_estimate_probe`` (``runs/clock_estimate_probe.tcl``, output in
+``runs/clock_estimate_probe.txt``) reads core_clk at the east tap's output
+at 2.918 ns on ``patched_dev2``'s global-route database with placement
+parasitics, 2.015 ns with global-route parasitics and 1.909 ns with clock
+wires estimated on Metal4 (``set_wire_rc -clock -layer Metal4``), against
+1.920 ns in sign-off's extraction of the final layout (``clk_probe``'s
+report). At global route, with global-route parasitics, the west column's
+registers averaged 4.804 ns and the east column's 3.803 ns.
+
 11 Trial with both changes of section 8
 ---------------------------------------
 
@@ -532,3 +545,22 @@ settings branches out of the balance therefore does not bring core_clk
 under 5.1 ns by itself; the west copy's registers, spread from the gate to
 the north edge, need a tree of their own nearer them. The trial was stopped
 at global route and is not part of the flow.
+
+Trial ``exp_wire``: the same checkout and netlist as ``exp_late``, without
+its setting, whose tree stage estimates clock wires on Metal4's RC
+(``set_wire_rc -clock -layer Metal4`` after the design is loaded, set by a
+trial variable), taken through global route at 8 threads. The latest mean
+below the taps fell from 4.711 to 3.631 ns. Setup read -0.242 ns (TNS
+-0.67 ns) after the tree and -0.913 ns (TNS -7.57 ns) at global route, with
+no overflow and the first-path add worst, against ``patched_dev2``'s
+-0.863 ns (TNS -31.7 ns) and -0.924 ns (TNS -12.4 ns); hold +0.035 ns at
+fast. At global route, with global-route parasitics (``column_probe``,
+``runs/column_probe.tcl``, output in ``runs/column_probe.txt``; registers
+between the slices are not counted), the west column's
+registers averaged 3.711 ns (latest 4.228 ns), the east column's 3.274 ns
+(latest 3.417 ns), and the slice clock pins stood at 1.79 to 1.87 ns, about
+3.85 ns to a slice sink with the slice's 1.98 ns; on ``patched_dev2``'s
+global-route database the same measure gave 4.804, 3.803 and 2.61 to
+2.86 ns. The columns still differ by 0.44 ns there, which the eco stage's
+east line would take up. The trial was stopped at global route and is not
+part of the flow; the layout that takes the setting up is the next step.
