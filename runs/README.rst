@@ -154,8 +154,9 @@ exp_comb                 1cb9acd* bimini_cir     grt       -1.496    -14.072   +
 exp_late                 35f91de* bimini_cir     grt       -0.878    -9.765    +0.086     0      n/a         n/a
 clk_probe                8e39e57  bimini_cir     trace     n/a       n/a       n/a        n/a    n/a         n/a
 slice_spreads            35f91de  cir_slice      views     same      same      same       same   same        same
-clock_estimate_probe     cfc22fc  bimini_cir     trace     n/a       n/a       n/a        n/a    n/a         n/a
+clock_estimate_probe     0167476  bimini_cir     trace     n/a       n/a       n/a        n/a    n/a         n/a
 exp_wire                 35f91de* bimini_cir     grt       -0.913    -7.573    +0.035     0      n/a         n/a
+column_probe             0167476  bimini_cir     trace     n/a       n/a       n/a        n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as
