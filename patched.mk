@@ -58,9 +58,15 @@ PATCHED_RTL := $(addprefix $(PATCHED)/,$(shell awk '/^export RTL_FILES/ {list = 
 # - a register's clock pin at the end of a 344 um leaf wire broke the antenna
 #   rule through 12 diodes, so such a pin gets a buffer beside it
 #   (ECO_ANTENNA_BUFFERS, flow/eco.tcl).
+# A fourth, for a miss of the second layout: the tree stage balanced on the
+# platform's clock wire RC, which put the east core_clk tap 0.9 ns later than
+# routing did, so every branch was delayed to a target 1 ns too late and
+# core_clk reached 5.473 ns against 5.1 ns; the tree stage estimates clock
+# wires on Metal4 (CLOCK_WIRE_LAYER, flow/cts.tcl).
 PATCHED_FLOW := $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=bimini_cir \
                 RESULTS_DIR=$(PATCHED_TOP) RTL_FILES="$(PATCHED_RTL)" SDC_FILE=$(PATCHED_SDC) \
-                BUFFER_CHAIN_LIMIT=2 ECO_CASE_FREE_PORTS=test_mode ECO_ANTENNA_BUFFERS=1
+                BUFFER_CHAIN_LIMIT=2 ECO_CASE_FREE_PORTS=test_mode ECO_ANTENNA_BUFFERS=1 \
+                CLOCK_WIRE_LAYER=Metal4
 
 ifeq ($(SLICE_VIEWS),routed)
 $(PATCHED_TARGETS): slice-views

@@ -5,6 +5,17 @@
 source flow/common.tcl
 load_design $results/3_place.odb
 set_dont_use_cells
+
+# A level that names a layer in CLOCK_WIRE_LAYER has its clock wires
+# estimated with that layer's RC while the tree is built and balanced. With
+# the platform's clock wire RC, near Metal2's, the patched top's east core_clk
+# tap read 2.918 ns on placement parasitics against 1.920 ns in sign-off's
+# extraction, where the trunk across the slice column runs on upper layers;
+# on Metal4's RC it read 1.909 ns.
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  puts "clock wires estimated on $::env(CLOCK_WIRE_LAYER)"
+}
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
 
 # -----------------------------------------------------------------------------
