@@ -564,3 +564,27 @@ global-route database the same measure gave 4.804, 3.803 and 2.61 to
 2.86 ns. The columns still differ by 0.44 ns there, which the eco stage's
 east line would take up. The trial was stopped at global route and is not
 part of the flow; the layout that takes the setting up is the next step.
+
+12 Third layout: patched_dev3
+-----------------------------
+
+``patched_dev3`` is ``make patched-layout THREADS=8 SLICE_VIEWS=given`` at
+718acfa on the development build, the flow of section 7 with the tree
+stage's clock wires estimated on Metal4 (``CLOCK_WIRE_LAYER``, section 11).
+Synthesis wrote ``patched_dev2``'s netlist byte for byte; placement, which
+reran, read -0.047 ns after repair as in the trials ``exp_late`` and
+``exp_wire``, not ``patched_dev2``'s -0.124 ns, and
+the tree and global route repeated ``exp_wire``'s figures: latest mean
+3.631 ns below the taps, setup -0.242 ns (TNS -0.67 ns) after the tree and
+-0.913 ns (TNS -7.57 ns) at global route with no overflow, hold +0.035 ns at
+fast.
+
+Detailed route ended with no violation and no antenna violation. In the
+eco stage's round 0, on the extracted routed layout, setup read -0.730 ns
+(TNS -21.1 ns) at slow against ``patched_dev2``'s -0.718 ns (TNS
+-15.8 ns), and round 1's column balance found the east core_clk column
+0.125 ns early, against 0.959 ns on ``patched_dev2``; it began the east
+line with one ``sg13g2_buf_16`` at the loads, with 0.084 ns left to make
+up. The eco stage was still running (round 1 of 3, started about
+18:55 UTC) when this section was written, so the final layout, its
+sign-off and the project's checks on it are not recorded here.
