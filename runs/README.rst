@@ -162,13 +162,14 @@ patched_dev3             718acfa  bimini_cir     cts       -0.242    -0.669    +
 patched_dev3             718acfa  bimini_cir     grt       -0.913    -7.573    +0.035     0      n/a         n/a
 patched_dev3             718acfa  bimini_cir     drt       n/a       n/a       n/a        0      0           n/a
 patched_dev3             718acfa  bimini_cir     eco       -0.730    -21.114   -1.268     n/a    n/a         n/a
+patched_dev3             718acfa  bimini_cir     eco       -0.638    -6.047    -0.858     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as
 they ran; ``runs/eco1_r12.rst``, section 9, gives each trial's rule, and
 ``runs/resets_patch.rst`` (sections 4, 6 and 8) those of the patched top's
-trials. ``patched_dev3``'s eco row is round 0, on the extracted routed layout,
-before any repair, with hold in its worst scene (shift, slow). ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
+trials. ``patched_dev3``'s eco rows are round 0, on the extracted routed layout
+before any repair, and round 1, with hold in the worst scene (shift, slow). ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
 ``pschecks4``'s WNS and hold are the flat timing check's worst setup and
 hold over both levels. ``slice_check`` reads "same" where its result equals the slice's
 earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,

@@ -585,6 +585,9 @@ eco stage's round 0, on the extracted routed layout, setup read -0.730 ns
 -15.8 ns), and round 1's column balance found the east core_clk column
 0.125 ns early, against 0.959 ns on ``patched_dev2``; it began the east
 line with one ``sg13g2_buf_16`` at the loads, with 0.084 ns left to make
-up. The eco stage was still running (round 1 of 3, started about
-18:55 UTC) when this section was written, so the final layout, its
-sign-off and the project's checks on it are not recorded here.
+up. After round 1 setup read -0.638 ns (TNS -6.05 ns) at slow, hold
++0.074 ns at fast and -0.858 ns in shift at slow (patched_dev2: -0.560 ns,
+TNS -8.49 ns, and -0.898 ns in shift), and round 2 found the east column
+0.039 ns early. The eco stage was still running (round 2 of 3) when this
+section was written, so the final layout, its sign-off and the project's
+checks on it are not recorded here.
