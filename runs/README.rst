@@ -163,6 +163,7 @@ patched_dev3             718acfa  bimini_cir     grt       -0.913    -7.573    +
 patched_dev3             718acfa  bimini_cir     drt       n/a       n/a       n/a        0      0           n/a
 patched_dev3             718acfa  bimini_cir     eco       -0.730    -21.114   -1.268     n/a    n/a         n/a
 patched_dev3             718acfa  bimini_cir     eco       -0.638    -6.047    -0.858     n/a    n/a         n/a
+patched_dev3             718acfa  bimini_cir     final     -0.652    -4.230    +0.072     0      n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as

@@ -588,6 +588,11 @@ line with one ``sg13g2_buf_16`` at the loads, with 0.084 ns left to make
 up. After round 1 setup read -0.638 ns (TNS -6.05 ns) at slow, hold
 +0.074 ns at fast and -0.858 ns in shift at slow (patched_dev2: -0.560 ns,
 TNS -8.49 ns, and -0.898 ns in shift), and round 2 found the east column
-0.039 ns early. The eco stage was still running (round 2 of 3) when this
-section was written, so the final layout, its sign-off and the project's
-checks on it are not recorded here.
+0.039 ns early. The stage ended after round 3 with setup -0.652 ns (TNS
+-4.23 ns) at slow, on the first-path add as before, and hold met in every
+scene (+0.072 ns at fast, +0.221 ns in shift at slow), 5,702,427 um2 of
+cells at 79%, no antenna violation and an empty electrical report, while
+its last line counts 1 violation, which was not read further. The final
+database and GDS were written (the run ended at 20:02 UTC, exit 0). Its
+sign-off, DRC, views and the project's checks, the clock tree check among
+them, were not run in this session.
