@@ -72,6 +72,46 @@ ifeq ($(SLICE_VIEWS),routed)
 $(PATCHED_TARGETS): slice-views
 endif
 
+# A fifth, for a miss of the third layout: the first-path magnitude adds, which
+# ABC maps as carry chains in the whole top's netlist, missed setup by
+# 0.652 ns after routing (patched_dev3), and an sg13g2_o21ai_1 with no larger
+# size drove 0.127 pF at a slew of 1.91 ns on a -0.333 ns path. A second
+# synthesis maps first_path on its own (SYNTH_KEEP_MODULES, flow/synth.tcl),
+# where the adds arrive 1.25 ns sooner at synthesis, and the eco stage's
+# first round puts its cones of the magnitude registers in place of the
+# placed ones (ECO_CONE_NETLIST, flow/eco.tcl) and buffers each net on a
+# failing path whose slew exceeds 1 ns (ECO_SLOW_NET_SLEW). They are given to
+# the eco stage alone, in its environment, so that the stages before it keep
+# their stamps; patched-cone-stamp runs the eco stage again when the cone
+# netlist, the cone script or these settings change.
+PATCHED_CONES := $(PATCHED_TOP)/cones
+PATCHED_CONE_SETTINGS := ECO_CONE_NETLIST=$(PATCHED_CONES)/1_synth.v \
+                         ECO_CONE_REGISTERS=u_first_path.mag_a_s2* u_first_path.mag_b_s2* \
+                         ECO_SLOW_NET_SLEW=1.0
+
+.PHONY: patched-cones patched-cone-stamp
+
+patched-cones: $(PATCHED)/design.json
+	$(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) LEVEL=bimini_cir \
+	  RESULTS_DIR=$(PATCHED_CONES) RTL_FILES="$(PATCHED_RTL)" SDC_FILE=$(PATCHED_SDC) \
+	  SYNTH_KEEP_MODULES=first_path synth
+
+patched-cone-stamp: patched-cones
+	@mkdir -p $(PATCHED_TOP)/stamps
+	@{ echo "$(PATCHED_CONE_SETTINGS)"; sha256sum $(PATCHED_CONES)/1_synth.v flow/cone_netlist.tcl; } \
+	  | sha256sum > $(PATCHED_TOP)/stamps/eco_cones.sha.new
+	@if cmp -s $(PATCHED_TOP)/stamps/eco_cones.sha.new $(PATCHED_TOP)/stamps/eco_cones.sha; then \
+	  rm -f $(PATCHED_TOP)/stamps/eco_cones.sha.new; \
+	else \
+	  mv -f $(PATCHED_TOP)/stamps/eco_cones.sha.new $(PATCHED_TOP)/stamps/eco_cones.sha; \
+	  rm -f $(PATCHED_TOP)/stamps/eco.sha; echo "bimini_cir eco: cone inputs changed"; \
+	fi
+
+patched-eco: patched-cone-stamp
+patched-eco: export ECO_CONE_NETLIST := $(PATCHED_CONES)/1_synth.v
+patched-eco: export ECO_CONE_REGISTERS := u_first_path.mag_a_s2* u_first_path.mag_b_s2*
+patched-eco: export ECO_SLOW_NET_SLEW := 1.0
+
 $(PATCHED_TARGETS): patched-%: $(PATCHED)/design.json $(PATCHED_SDC)
 	$(PATCHED_FLOW) $*
 

@@ -473,6 +473,226 @@ proc reference_scan_ports {} {
   sta::set_cmd_scene [sta::find_scene slow]
 }
 
+# -----------------------------------------------------------------------------
+# Cones from a second netlist
+# -----------------------------------------------------------------------------
+
+# A level that sets ECO_CONE_NETLIST and ECO_CONE_REGISTERS has the D cones of
+# those registers replaced, in round 1, by their cones in that netlist, which
+# flow/cone_netlist.tcl lists from a session of its own. The registers and
+# the cones' inputs are found by instance name; the replaced gates are swept
+# where nothing else reads them. A new gate is placed at the mean of the
+# cells that it connects, found by repeated averaging with the registers
+# fixed, and legalization then gives it a site. At the patched top the
+# first-path magnitude adds of the placed netlist are carry chains that missed
+# setup by 0.652 ns after routing, and a synthesis that maps first_path on its
+# own makes them 1.25 ns faster (patched.mk).
+proc cone_net {nets name} {
+  if {![dict exists $nets $name]} {
+    error "copy_cones: net $name of the cone list has no driver in the list"
+  }
+  return [dict get $nets $name]
+}
+
+proc copy_cones {round} {
+  set block [ord::get_db_block]
+  set list $::reports/eco_cones.txt
+  set ::env(ECO_CONE_LIST) $list
+  exec openroad -no_init -exit flow/cone_netlist.tcl >@ stdout 2>@ stderr
+  set channel [open $list]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+
+  set ends {}
+  set gates {}
+  set nets [dict create]
+  foreach line $lines {
+    switch [lindex $line 0] {
+      end {
+        lassign $line - name net
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "copy_cones: register $name is missing in the layout"
+        }
+        lappend ends $inst $net
+      }
+      leaf {
+        lassign $line - net name pin
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+          error "copy_cones: $name/$pin, an input of the cones, is missing or unconnected in the layout"
+        }
+        dict set nets $net [[$inst findITerm $pin] getNet]
+      }
+      gate {
+        lappend gates [lrange $line 1 end]
+      }
+      default {
+        error "copy_cones: unread line of $list: $line"
+      }
+    }
+  }
+
+  # Gates and the nets that they drive
+  set created {}
+  set index 0
+  foreach gate $gates {
+    lassign $gate name master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "copy_cones: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master cone_${round}_$index]
+    foreach {pin net} $pins {
+      if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+        dict set nets $net [odb::dbNet_create $block cone_net_${round}_$index]
+      }
+    }
+    lappend created [list $inst $pins]
+    incr index
+  }
+  foreach entry $created {
+    lassign $entry inst pins
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect [cone_net $nets $net]
+    }
+  }
+
+  # The registers take the new cones, and the old ones are swept from each
+  # register's former D net back: a net that only antenna diodes still read
+  # goes, with its diodes and its driver if that is a gate of one output, and
+  # the driver's inputs are tried in turn.
+  set queue {}
+  foreach {inst net} $ends {
+    set d [$inst findITerm D]
+    lappend queue [[$d getNet] getName]
+    $d disconnect
+    $d connect [cone_net $nets $net]
+  }
+  set swept 0
+  while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set source NULL
+    set live 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        set live 1
+      }
+    }
+    if {$live} continue
+    if {$source ne "NULL"} {
+      set driver [$source getInst]
+      set name [[$driver getMaster] getName]
+      if {![[$driver getMaster] isCore] || [regexp {^sg13g2_(s?df|dl[^y]|.*lgcp)} $name]} continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr swept
+      }
+    }
+    if {$source ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend queue [[$iterm getNet] getName]
+        }
+      }
+      odb::dbInst_destroy $driver
+      incr swept
+    }
+    odb::dbNet_destroy $net
+  }
+
+  # Places by repeated averaging over the connected cells
+  set x [dict create]
+  set y [dict create]
+  foreach entry $created {
+    set inst [lindex $entry 0]
+    dict set x [$inst getName] 0
+    dict set y [$inst getName] 0
+  }
+  for {set pass 0} {$pass < 50} {incr pass} {
+    foreach entry $created {
+      set inst [lindex $entry 0]
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst} continue
+          set name [$cell getName]
+          if {[dict exists $x $name]} {
+            if {$pass == 0} continue
+            set sum_x [expr {$sum_x + [dict get $x $name]}]
+            set sum_y [expr {$sum_y + [dict get $y $name]}]
+          } else {
+            lassign [$cell getLocation] cx cy
+            set sum_x [expr {$sum_x + $cx}]
+            set sum_y [expr {$sum_y + $cy}]
+          }
+          incr count
+        }
+      }
+      if {$count} {
+        dict set x [$inst getName] [expr {$sum_x / $count}]
+        dict set y [$inst getName] [expr {$sum_y / $count}]
+      }
+    }
+  }
+  foreach entry $created {
+    set inst [lindex $entry 0]
+    $inst setOrient R0
+    $inst setLocation [expr {int([dict get $x [$inst getName]])}] [expr {int([dict get $y [$inst getName]])}]
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  puts "eco round $round: [expr {[llength $ends] / 2}] register cones copied from $::env(ECO_CONE_NETLIST),\
+      [llength $created] gates added, $swept cells swept"
+}
+
+# -----------------------------------------------------------------------------
+# Slow nets on failing paths
+# -----------------------------------------------------------------------------
+
+# A level that sets ECO_SLOW_NET_SLEW gives each net on a failing setup path
+# at slow whose driver's output slew exceeds that many ns an sg13g2_buf_4
+# beside its driver, for all its loads, while setup repair only sizes and
+# swaps (BUFFER_CHAIN_LIMIT). At the patched top an sg13g2_o21ai_1, the only
+# size of that cell, drove 0.127 pF at a slew of 1.91 ns and took 1.55 ns of
+# the -0.333 ns path to u_frame_ctrl.tap_store[25].
+proc buffer_slow_nets {round} {
+  set limit $::env(ECO_SLOW_NET_SLEW)
+  set nets [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0.0 -scenes slow] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {![$pin is_driver] || [$pin is_top_level_port]} continue
+      if {[get_property $pin slew_max] <= $limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+      dict set nets [[$iterm getNet] getName] [$iterm getInst]
+    }
+  }
+  set index 0
+  dict for {name inst} $nets {
+    lassign [$inst getLocation] x y
+    puts [format "eco round %d: sg13g2_buf_4 beside %s on %s, slow net" $round [$inst getName] $name]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slow_net_buffer_${round}_$index -net_name slow_net_${round}_$index
+    incr index
+  }
+}
+
 # The pins of each net, as a sorted list, to find the nets that repair changed.
 proc net_pins {} {
   set pins [dict create]
@@ -561,6 +781,10 @@ while 1 {
     }
   }
 
+  if {$round == 1 && [info exists ::env(ECO_CONE_NETLIST)]} {
+    copy_cones $round
+  }
+
   # ---------------------------------------------------------------------------
   # Delay cells on setup paths
   # ---------------------------------------------------------------------------
@@ -636,6 +860,9 @@ while 1 {
     set buffering -skip_buffering
   }
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal {*}$buffering -verbose
+  if {[info exists ::env(ECO_SLOW_NET_SLEW)]} {
+    buffer_slow_nets $round
+  }
 
   # ---------------------------------------------------------------------------
   # Shift mode

@@ -42,10 +42,30 @@ foreach block $::env(BLOCKS) {
 # RTL
 # -----------------------------------------------------------------------------
 
+# A module named in SYNTH_KEEP_MODULES is read as a design of its own, from
+# every source but elaborated from that module, and the level is then read
+# without the module's file (rtl/MODULE.sv), so that the level instantiates
+# it. It keeps its boundary through mapping, so that ABC maps it on its own,
+# against its own longest path, and it is flattened after mapping.
+set keep_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}]
+set level_files $::env(RTL_FILES)
+foreach module $keep_modules {
+  set file [lsearch -inline -glob $level_files */$module.sv]
+  if {$file eq ""} {
+    error "synth.tcl: SYNTH_KEEP_MODULES names $module, but no file $module.sv is among the sources"
+  }
+  read_slang -D SYNTHESIS --top $module {*}$::env(RTL_FILES)
+  setattr -mod -set keep_hierarchy 1 $module
+  set level_files [lsearch -all -inline -exact -not $level_files $file]
+}
+
 set blackboxes {}
 foreach block $::env(BLOCKS) { lappend blackboxes --blackboxed-module $block }
-read_slang -D SYNTHESIS --top $design {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $design {*}$blackboxes {*}$level_files
 hierarchy -check -top $design
+foreach module $keep_modules {
+  select -assert-mod-count 1 $module
+}
 
 # Macros are kept even where the RTL leaves an output unread.
 setattr -set keep 1 t:RM_IHPSG13_*
@@ -75,6 +95,14 @@ puts $handle "set_load 6.0"
 close $handle
 abc -script flow/abc_speed.script -liberty $::slow_lib {*}$dont_use_args \
     -constr $constraints -D $::env(ABC_CLOCK_PERIOD_PS)
+
+foreach module $keep_modules {
+  setattr -mod -unset keep_hierarchy $module
+}
+if {$keep_modules ne ""} {
+  flatten
+  opt_clean
+}
 
 # Buffers from ABC are counted apart, because the floorplan removes them and
 # repair_design buffers again from placement.
