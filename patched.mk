@@ -80,14 +80,17 @@ endif
 # where the adds arrive 1.25 ns sooner at synthesis, and the eco stage's
 # first round puts its cones of the magnitude registers in place of the
 # placed ones (ECO_CONE_NETLIST, flow/eco.tcl) and buffers each net on a
-# failing path whose slew exceeds 1 ns (ECO_SLOW_NET_SLEW). They are given to
+# failing path whose slew exceeds 1 ns (ECO_SLOW_NET_SLEW). The same round
+# puts a buffer at each scan_in pin (ECO_PORT_BUFFERS), since scan_in[3]
+# drove 816 um of wire to its first repeater and the shift model was
+# optimistic on its hold by 0.032 ns (pschecks4). They are given to
 # the eco stage alone, in its environment, so that the stages before it keep
 # their stamps; patched-cone-stamp runs the eco stage again when the cone
 # netlist, the cone script or these settings change.
 PATCHED_CONES := $(PATCHED_TOP)/cones
 PATCHED_CONE_SETTINGS := ECO_CONE_NETLIST=$(PATCHED_CONES)/1_synth.v \
                          ECO_CONE_REGISTERS=u_first_path.mag_a_s2* u_first_path.mag_b_s2* \
-                         ECO_SLOW_NET_SLEW=1.0
+                         ECO_SLOW_NET_SLEW=1.0 ECO_PORT_BUFFERS=scan_in*
 
 .PHONY: patched-cones patched-cone-stamp
 
@@ -111,6 +114,7 @@ patched-eco: patched-cone-stamp
 patched-eco: export ECO_CONE_NETLIST := $(PATCHED_CONES)/1_synth.v
 patched-eco: export ECO_CONE_REGISTERS := u_first_path.mag_a_s2* u_first_path.mag_b_s2*
 patched-eco: export ECO_SLOW_NET_SLEW := 1.0
+patched-eco: export ECO_PORT_BUFFERS := scan_in*
 
 $(PATCHED_TARGETS): patched-%: $(PATCHED)/design.json $(PATCHED_SDC)
 	$(PATCHED_FLOW) $*

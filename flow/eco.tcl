@@ -827,6 +827,22 @@ while 1 {
     buffer_port test_mode sg13g2_buf_8
   }
 
+  # A level that lists input ports in ECO_PORT_BUFFERS gives each an
+  # sg13g2_buf_4 at its pin for all its loads. At the patched top, scan_in[3]
+  # drove 816 um of wire (0.148 pF) to its first repeater, and the level's
+  # shift model, which gives an input only its pin's own load, was 0.032 ns
+  # optimistic on its hold at slow (block model check, pschecks4).
+  if {$round == 1 && [info exists ::env(ECO_PORT_BUFFERS)]} {
+    foreach port [get_ports $::env(ECO_PORT_BUFFERS)] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set box [$bterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$bterm getNet] getName] \
+          -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+          -buffer_name port_buffer -net_name port_net
+      puts "eco round $round: sg13g2_buf_4 at the pin of [get_full_name $port]"
+    }
+  }
+
   foreach {clock mux} {smp_clk u_smp_mux.u_cell host_clk u_host_mux.u_cell} {
     trim_line "eco round $round: scan_clk to $clock" [list shift_lag $clock] [list add_shift_delay $mux] \
         [list shift_line $mux]
