@@ -64,6 +64,26 @@ proc model_clock_ports {} {
   return [dict values [model_clocks]]
 }
 
+# Data inputs with a combinational path to an output. The arcs are written
+# with each of them at the slew of the clocks, so that the rows of a
+# combinational arc, whose first index is the input's slew, follow that slew.
+# Left at an ideal edge, the patched top's shift model gave host_rst_n to
+# res_tvalid 0.839 ns at slow, and the flat layout 0.864 ns at the slew
+# that the constraints' driving cell gives (block model check, pschecks4).
+# A level without such a path writes the same arcs as before.
+proc model_comb_inputs {} {
+  set clock_ports [lmap port [model_clock_ports] {get_name $port}]
+  set outputs [all_outputs]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] in $clock_ports} continue
+    if {[llength [find_timing_paths -from $port -to $outputs -unconstrained -group_path_count 1]]} {
+      lappend inputs $port
+    }
+  }
+  return $inputs
+}
+
 proc write_model_checks {file_name} {
   global model_check_data_slews model_check_clock_slews
   set out [open $file_name w]

@@ -101,8 +101,13 @@ if {$corner eq "slow"} {
 # the session's input delays, uncertainty and exceptions, so it comes last.
 if {$::env(MODEL_CHECKS)} {
   source [file dirname [info script]]/model_checks.tcl
+  set comb_inputs [model_comb_inputs]
+  puts "views: [llength $comb_inputs] data inputs with a combinational path to an output"
   foreach clock_slew $model_check_clock_slews {
     set_input_transition $clock_slew [model_clock_ports]
+    if {[llength $comb_inputs]} {
+      set_input_transition $clock_slew $comb_inputs
+    }
     write_timing_model -library_name ${design}_$corner \
         $views/${design}_${corner}_arcs_[format %.2f $clock_slew].lib
   }

@@ -80,8 +80,13 @@ read_sdc $constraints
 # spreads, measured as flow/model_checks.tcl does for the functional model.
 # flow/model_checks.py joins them into NAME_shift_CORNER.lib.
 source [file dirname [info script]]/../flow/model_checks.tcl
+set comb_inputs [model_comb_inputs]
+puts "shift views: [llength $comb_inputs] data inputs with a combinational path to an output"
 foreach clock_slew $model_check_clock_slews {
   set_input_transition $clock_slew [model_clock_ports]
+  if {[llength $comb_inputs]} {
+    set_input_transition $clock_slew $comb_inputs
+  }
   write_timing_model -library_name ${design}_shift_$corner \
       $views/${design}_shift_${corner}_arcs_[format %.2f $clock_slew].lib
 }
