@@ -661,17 +661,27 @@ proc copy_cones {round} {
 # Slow nets on failing paths
 # -----------------------------------------------------------------------------
 
-# A level that sets ECO_SLOW_NET_SLEW gives each net on a failing setup path
-# at slow whose driver's output slew exceeds that many ns an sg13g2_buf_4
-# beside its driver, for all its loads, while setup repair only sizes and
-# swaps (BUFFER_CHAIN_LIMIT). At the patched top an sg13g2_o21ai_1, the only
+# A level that sets ECO_SLOW_NET_SLEW gives each net on a setup path at slow
+# that fails or is within 0.05 ns of failing, and whose driver's output slew
+# exceeds that many ns, an sg13g2_buf_4 beside its driver for all its loads,
+# while setup repair only sizes and swaps (BUFFER_CHAIN_LIMIT). At the patched top an sg13g2_o21ai_1, the only
 # size of that cell, drove 0.127 pF at a slew of 1.91 ns and took 1.55 ns of
 # the -0.333 ns path to u_frame_ctrl.tap_store[25].
-proc buffer_slow_nets {round} {
+#
+# The nets are found twice in a round. slow_nets_extracted lists them on the
+# round's extraction, before any change. buffer_slow_nets lists them again
+# after setup repair and buffers both lists. The first list is needed because
+# a net that repair touches gets estimated wires: at the patched top
+# (patched_dev4) pin swaps on the path through _27280_ (o21ai_1, 0.144 pF of
+# routed wire, slew 2.15 ns) took the path from -0.445 to +0.058 ns on
+# estimates in rounds 2 and 3, so the second list was empty, and each routing
+# gave -0.48 ns again.
+proc slow_net_drivers {} {
   set limit $::env(ECO_SLOW_NET_SLEW)
   set nets [dict create]
+  # Paths within setup repair's margin (0.05 ns) count as failing.
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max 0.0 -scenes slow] {
+      -slack_max 0.05 -scenes slow] {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {![$pin is_driver] || [$pin is_top_level_port]} continue
@@ -679,13 +689,47 @@ proc buffer_slow_nets {round} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
       if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
-      dict set nets [[$iterm getNet] getName] [$iterm getInst]
+      dict set nets [[$iterm getNet] getName] [[$iterm getInst] getName]
     }
   }
+  return $nets
+}
+
+proc slow_nets_extracted {} {
+  set ::extracted_slow_nets [slow_net_drivers]
+  puts "eco: [dict size $::extracted_slow_nets] nets on failing setup paths over\
+      $::env(ECO_SLOW_NET_SLEW) ns of slew, extracted"
+}
+
+proc buffer_slow_nets {round} {
+  set block [ord::get_db_block]
+  set nets [slow_net_drivers]
+  if {![info exists ::extracted_slow_nets]} {
+    set ::extracted_slow_nets [dict create]
+  }
+  # A net of the extracted list still counts while it exists and its driver
+  # is the same instance; a net whose only load is a buffer that repair put
+  # there is left alone.
+  dict for {name driver} $::extracted_slow_nets {
+    if {[dict exists $nets $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [[$output getInst] getName] ne $driver} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getMaster]
+      }
+    }
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[lindex $loads 0] getName]]} continue
+    dict set nets $name $driver
+  }
   set index 0
-  dict for {name inst} $nets {
+  dict for {name driver} $nets {
+    set inst [$block findInst $driver]
     lassign [$inst getLocation] x y
-    puts [format "eco round %d: sg13g2_buf_4 beside %s on %s, slow net" $round [$inst getName] $name]
+    puts [format "eco round %d: sg13g2_buf_4 beside %s on %s, slow net" $round $driver $name]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name slow_net_buffer_${round}_$index -net_name slow_net_${round}_$index
@@ -730,6 +774,9 @@ while 1 {
   report_slack $reports/eco_slack_round$round.rpt
   if {$round == $rounds || [violation_count] == 0} break
   incr round
+  if {[info exists ::env(ECO_SLOW_NET_SLEW)]} {
+    slow_nets_extracted
+  }
 
   set masters [dict create]
   foreach inst [$block getInsts] {
