@@ -123,3 +123,29 @@ patched-layout:
 	@for stage in $(filter-out views,$(STAGES)); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) patched-$$stage || exit 1; \
 	done
+
+# -----------------------------------------------------------------------------
+# RTL check of the synthesized netlist
+# -----------------------------------------------------------------------------
+
+# Sign-off's RTL check of the patched top's final netlist leaves registers
+# unpaired that carry the same instance and output net names in the RTL and
+# in that netlist, and then reports their fan-out as different (signoff/
+# pending, a row of the variant "final" only). The same check on the
+# synthesized netlist, as variant "synth", with equiv's proof of the final
+# netlist against that netlist, stands in for it. It reads the netlist of
+# patched-synth, or another given as RTL_CHECK_NETLIST, and fails when the
+# check does not pass.
+PATCHED_RTL_NETLIST := $(PATCHED_TOP)/rtl_netlist
+RTL_CHECK_NETLIST   ?= $(PATCHED_TOP)/1_synth.v
+
+.PHONY: patched-rtl-netlist
+
+patched-rtl-netlist: $(RTL_CHECK_NETLIST)
+	@mkdir -p $(PATCHED_RTL_NETLIST)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	  MACROS="RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist" BLOCKS=cir_slice \
+	  VIEWS_DIR=build/cir_slice/views DESIGN=bimini_cir NETLIST=$< NETLIST_DB=$(PATCHED_RTL_NETLIST)/netlist.odb \
+	  openroad -no_init -exit flow/netlist_db.tcl > $(PATCHED_RTL_NETLIST)/netlist_db.log 2>&1
+	signoff run signoff/bimini_cir_patched.toml --only rtl -D netlist=synth \
+	  -D top_odb=$(PATCHED_RTL_NETLIST)/netlist.odb --out build/signoff/patched_rtl_netlist -j $(SIGNOFF_CORES)

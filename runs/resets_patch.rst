@@ -594,5 +594,65 @@ scene (+0.072 ns at fast, +0.221 ns in shift at slow), 5,702,427 um2 of
 cells at 79%, no antenna violation and an empty electrical report, while
 its last line counts 1 violation, which was not read further. The final
 database and GDS were written (the run ended at 20:02 UTC, exit 0). Its
-sign-off, DRC, views and the project's checks, the clock tree check among
-them, were not run in this session.
+sign-off and DRC are section 13; its views and the project's checks were
+not run.
+
+13 Sign-off of patched_dev3, and the first-path add by ECO
+----------------------------------------------------------
+
+``psign3`` is ``signoff run signoff/bimini_cir_patched.toml`` with every
+check but drc and record on ``patched_dev3`` (-j 8, 1,207 s for the
+longest check): SIGNOFF PARTIAL with 27 checks passed, antenna and
+electrical among them, and two open:
+
+* slack: setup -0.652 ns at slow (18 endpoints, TNS -4.23 ns), the
+  first-path add to ``u_first_path.mag_a_s2`` (-0.652, -0.60 and -0.42 ns
+  on its three worst endpoints) and ``u_frame_ctrl.tap_store`` (-0.333 and
+  -0.313 ns), where an ``sg13g2_o21ai_1``, the only size of that cell,
+  drives 0.127 pF at a slew of 1.91 ns; hold +0.072 ns;
+* rtl: 5 of 6 items. The registers item reads 3,488 of 7,220 registers'
+  next states as different, with 45 registers of the RTL and 33 of the
+  final netlist without a partner, while the outputs item proves all 67
+  outputs and the macros item all 1,382 macro inputs equal. Its list of
+  points (``rtl/points.txt``) names registers "only in the RTL" and "only
+  in the final netlist" under the same name: ``u_frame_ctrl.symbol[0]`` to
+  ``[10]``, ``u_cmd_decoder.cut_signs[0]`` to ``[2]`` and FIFO ``wr_bin``
+  bits. In the final netlist ``\u_frame_ctrl.symbol[0]_reg`` drives the
+  net ``\u_frame_ctrl.symbol[0]``, as in the synthesized netlist, where the
+  same check pairs it. Two registers differ outright,
+  ``u_result_path.ring_count`` and ``u_result_path.g_record_gate.ring_busy``.
+
+``pdrc3``, ``--only drc`` on the same layout (-j 3): DRC passes, 3 of 3
+items, 3,345 s.
+
+The RTL check was then run on the synthesized netlist, which a new script,
+``flow/netlist_db.tcl``, reads into an unplaced database (the toml's
+``top_odb``): ``rtl_synth`` (a scratch configuration) and ``rtl_netlist``
+(``make patched-rtl-netlist``) pass 6 of 6 items. On a copy of that
+netlist with one ``sg13g2_xor2_1`` of the first-path add (``_23424_``) made
+an ``sg13g2_xnor2_1`` (``rtl_netlist_bad2``) the registers item fails at
+the 24 registers ``u_first_path.mag_a_s2`` that it feeds. With equiv's
+proof of the final netlist against the synthesized one, which passes on
+every layout, this places the registers item's miss in the check's pairing
+of the final netlist, not in the design: the row of signoff/pending starts
+with 'tool:', covers the variant "final" of the configuration only, and
+``make patched-rtl-netlist`` (variant "synth") stands in for it. Its runs
+on the committed configuration are in section 14.
+
+The first-path add was taken on without a new placement. Trial
+``exp_keep``, a whole layout with ``SYNTH_KEEP_MODULES=first_path``
+(synthesis maps the module on its own, so ABC's area recovery of the rest
+does not reach it), read -1.446 ns after placement on a command decoder
+path whose cell legalization moved 867 um, -0.933 ns after the tree and
+-0.254 ns at global route, with hold -0.161 ns at fast, and was not taken
+further. Without the setting the synthesized netlist is byte for byte the
+same (``synth_check``). The eco stage instead takes the D cones of
+``u_first_path.mag_a_s2*`` and ``mag_b_s2*`` from a second synthesis with
+that setting (``make patched-cones``; ``flow/cone_netlist.tcl``,
+``copy_cones`` in flow/eco.tcl) in its first round, and buffers slow nets
+on failing paths (``ECO_SLOW_NET_SLEW``). ``cone_probe``
+(``runs/cone_probe.tcl``, output ``runs/cone_probe.txt``) ran both on
+``patched_dev3``'s eco database with ``psign3``'s slow extraction: from
+-0.65 ns (TNS -4.23 ns) to -0.33 ns (TNS -2.25 ns) after the cones (48
+registers, 380 gates added, 407 swept), and to +0.02 ns (TNS 0) after two
+slow-net buffers, with the changed nets on placement estimates.

@@ -9,9 +9,16 @@ design = "build/patched/design.json"
 # run several times as long as the slice's.
 patience = 3
 
+# The variant names the netlist that the database holds: "final" is the
+# layout's; make patched-rtl-netlist runs the rtl check alone on an unplaced
+# database of the synthesized netlist as variant "synth".
+name = "bimini_cir_patched-$netlist"
+
 [vars]
 slice_views = "build/cir_slice/views"
 slice_lef   = "cir_slice_antenna.lef"
+netlist     = "final"
+top_odb     = "build/bimini_cir_patched/6_final.odb"
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -22,7 +29,7 @@ slice_lef   = "cir_slice_antenna.lef"
 # The netlist of the patched sources and their layout, both from the
 # release's flow
 synth = "build/bimini_cir_patched/1_synth.v"
-odb   = "build/bimini_cir_patched/6_final.odb"
+odb   = "$top_odb"
 gds   = "build/bimini_cir_patched/6_final.gds"
 
 # ----------------------------------------------------------------------------
