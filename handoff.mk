@@ -226,9 +226,10 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # rebuilt here (make top-layout, signoff/bimini_cir.toml). The checks that read the top's sign-off netlist
 # and extraction run last. A step written a+b runs a and b side by side,
 # since neither reads what the other writes. Each keeps its thread count, so
-# their results are those of the same steps run in turn.
+# their results are those of the same steps run in turn. The RTL check of the
+# synthesized netlist stands in for the final netlist's (patched.mk).
 SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice+patched-layout signoff-patched+layout-checks \
-                 signoff-checks
+                 signoff-checks patched-rtl-netlist
 
 top-layout:
 	@for stage in $(filter-out views,$(STAGES)); do \

@@ -164,13 +164,37 @@ patched_dev3             718acfa  bimini_cir     drt       n/a       n/a       n
 patched_dev3             718acfa  bimini_cir     eco       -0.730    -21.114   -1.268     n/a    n/a         n/a
 patched_dev3             718acfa  bimini_cir     eco       -0.638    -6.047    -0.858     n/a    n/a         n/a
 patched_dev3             718acfa  bimini_cir     final     -0.652    -4.230    +0.072     0      n/a         n/a
+psign3                   718acfa  bimini_cir     signoff   -0.652    -4.230    +0.072     0      n/a         839,830
+pdrc3                    718acfa  bimini_cir     signoff   n/a       n/a       n/a        n/a    0           n/a
+exp_keep                 76d966f* bimini_cir     place     -1.446    -3.986    n/a        n/a    n/a         n/a
+exp_keep                 76d966f* bimini_cir     cts       -0.933    -2.627    +0.082     n/a    n/a         n/a
+exp_keep                 76d966f* bimini_cir     grt       -0.254    -0.504    -0.161     0      n/a         n/a
+synth_check              d0c38f1  bimini_cir     synth     same      same      same       same   same        same
+cone_probe               d0c38f1  bimini_cir     trace     +0.02     0.00      n/a        n/a    n/a         n/a
+rtl_synth                d0c38f1* bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+patched_dev4             abc989b  bimini_cir     eco       -0.476    -2.959    n/a        n/a    n/a         n/a
+patched_dev4             abc989b  bimini_cir     final     -0.482    -2.753    +0.067     0      n/a         n/a
+psign4                   abc989b  bimini_cir     signoff   -0.482    -2.753    +0.067     0      n/a         839,540
+rtl_netlist3             335bfff  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+rtl_netlist_bad3         335bfff  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
+patched_dev5             dc82bc5  bimini_cir     eco       -0.479    -0.831    -0.823     n/a    n/a         n/a
+patched_dev5             dc82bc5  bimini_cir     final     +0.069    0.000     +0.077     0      n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as
 they ran; ``runs/eco1_r12.rst``, section 9, gives each trial's rule, and
 ``runs/resets_patch.rst`` (sections 4, 6 and 8) those of the patched top's
 trials. ``patched_dev3``'s eco rows are round 0, on the extracted routed layout
-before any repair, and round 1, with hold in the worst scene (shift, slow). ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
+before any repair, and round 1, with hold in the worst scene (shift, slow);
+``patched_dev4``'s and ``patched_dev5``'s eco rows are round 1 (hold of
+``patched_dev5`` in shift at slow; ``patched_dev4``'s round-1 hold was not
+kept), and the final rows and ``psign4`` give hold at fast, the worst
+scene. ``exp_keep``'s hold is at fast. ``cone_probe``'s figures are on
+placement estimates for the changed nets. ``rtl_synth``, ``rtl_netlist3``
+and ``rtl_netlist_bad3`` are the rtl check alone on the synthesized netlist
+(the first with a scratch configuration), and ``psign4`` ran at dc82bc5
+on ``patched_dev4``'s database, given by the configuration's ``top_odb``
+entry, which 335bfff commits, and without the variant that it adds. ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
 ``pschecks4``'s WNS and hold are the flat timing check's worst setup and
 hold over both levels. ``slice_check`` reads "same" where its result equals the slice's
 earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,

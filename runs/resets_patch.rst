@@ -656,3 +656,62 @@ on failing paths (``ECO_SLOW_NET_SLEW``). ``cone_probe``
 -0.65 ns (TNS -4.23 ns) to -0.33 ns (TNS -2.25 ns) after the cones (48
 registers, 380 gates added, 407 swept), and to +0.02 ns (TNS 0) after two
 slow-net buffers, with the changed nets on placement estimates.
+
+14 Fourth and fifth layouts: the first-path cones by ECO
+---------------------------------------------------------
+
+``patched_dev4`` is ``make patched-layout THREADS=8 SLICE_VIEWS=given`` at
+abc989b on the development build. Only the eco stage and those after it
+reran, from ``patched_dev3``'s routed database: round 0 read -0.730 ns (TNS
+-21.11 ns) as before. Round 1 copied the cones of 48 registers (380 gates
+added, 407 swept), put a buffer at each ``scan_in`` pin
+(``ECO_PORT_BUFFERS``: ``scan_in[3]`` drove 816 um of wire to its first
+repeater, and the block model check found its shift model 0.032 ns
+optimistic on hold, ``pschecks4``) and one slow-net buffer, and rerouted
+2,547 nets: -0.476 ns (TNS -2.96 ns). Rounds 2 and 3 ended at -0.445 and
+-0.482 ns (TNS -2.75 ns), hold +0.067 ns at fast and +0.160 ns in shift
+at slow. The first-path add met; every failing path now runs from
+``u_frame_ctrl.state[3]`` through ``_27280_``, an ``sg13g2_o21ai_1`` that
+drives 0.144 pF of routed wire 310 um to its two loads at a slew of
+2.15 ns, to ``u_frame_ctrl.tap_store`` and ``sts_wr_data``. In rounds 2
+and 3 setup repair's pin swaps took that path to +0.009 and +0.058 ns on
+the estimated wires of the nets that they touched, so the slow nets listed
+after repair were none, and each routing gave the miss back.
+
+``psign4``, every check but drc and record on ``patched_dev4``'s final
+database (``-D top_odb=...``, -j 6, 1,317 s), at dc82bc5 with the
+configuration's ``top_odb`` entry and without the variant (both committed
+in 335bfff): SIGNOFF PARTIAL, 27 checks passed, open slack
+(-0.482 ns, 9 endpoints, TNS -2.753 ns, the path above) and rtl (3,498 of
+7,230 registers, 34 RTL and 22 netlist registers without a partner, among
+them again ``u_cmd_decoder.cut_signs[0]`` to ``[3]`` and FIFO ``wr_bin``
+bits on both sides); equiv proved all registers of its final netlist equal
+to the synthesized one.
+
+The eco stage now lists slow nets on each round's extraction before any
+change as well as after setup repair, and counts paths within setup
+repair's 0.05 ns margin (dc82bc5). A probe of the two lists'
+procedures on ``patched_dev4``'s eco database with its own slow extraction
+buffered ``_06987_`` (driver ``_27280_``) and ``_06929_`` (``_27213_``),
+and read core_clk's worst path at +0.06 ns on estimates (from -0.48 ns).
+``patched_dev5`` is the same command at dc82bc5; again only the eco stage
+and those after it reran. Round 0's extraction listed 26 such nets, and
+round 1 buffered 20 of them, the rest having been swept with the cones or
+buffered by electrical repair, besides the cones and the ``scan_in``
+buffers of ``patched_dev4`` (1,466 cells new, resized or moved, 2,578 nets
+rerouted): -0.479 ns (TNS -0.831 ns) at slow, hold +0.075 ns at fast and
+-0.823 ns in shift at slow before the next round. Round 2's extraction
+listed no slow net; the round made 24 hold delay cells on failing setup
+paths buffers and rerouted 136 nets, and its extraction met every scene:
+setup +0.069 ns at slow, hold +0.077 ns at fast, +0.185 ns in shift at
+slow and +0.077 ns in shift at fast. Round 3 ran for one fan-out of 9
+against 8 at ``place13528`` (3 cells, 6 nets) and read the same figures,
+and the stage ended with no violation (5,702,419 um2 of cells and macros
+at 79%). The final database and GDS were written at 04:01 UTC, exit 0.
+
+The RTL check of the synthesized netlist (section 13) runs as ``make
+patched-rtl-netlist`` with the committed configuration (335bfff,
+``runs/rtl_netlist.txt``): 6 of 6 items pass on the synthesized netlist
+(``rtl_netlist3``, 248 s on one core), and the copy with one gate changed
+fails at the 24 registers that it feeds (``rtl_netlist_bad3``). It is the
+last step of ``make signoff``.
