@@ -67,6 +67,9 @@ def read_checks(path):
     return checks, sorted(data_slews), sorted(clock_slews)
 
 
+SPREAD_ROUNDING = 0.001
+
+
 def read_spreads(path, clock_slews):
     """{(pin, clock, edge): {clock_slew: latest - earliest}}"""
     spreads = {}
@@ -89,8 +92,14 @@ def read_spreads(path, clock_slews):
                 clock_slew = float(clock_slew)
             except ValueError:
                 fail(f"{path}:{number}: cannot read '{line.strip()}'")
-            if spread < -1e-6:
-                fail(f"{path}:{number}: the earliest arrival is later than the latest")
+            # The earliest arrival may pass the latest by the delay
+            # calculator's rounding between its min and max slews: by up to
+            # 0.00015 ns at scan_out[4] and [5] of the patched top (slow,
+            # functional mode). More than 0.001 ns, a tenth of the models'
+            # bound, is an error of the table.
+            if spread < -SPREAD_ROUNDING:
+                fail(f"{path}:{number}: the earliest arrival is later than the latest "
+                     f"by more than {SPREAD_ROUNDING} ns")
             spreads.setdefault((pin, clock, edge), {})[clock_slew] = max(spread, 0.0)
     for key, by_slew in spreads.items():
         if sorted(by_slew) != clock_slews:
