@@ -179,6 +179,11 @@ rtl_netlist3             335bfff  bimini_cir     rtl       n/a       n/a       n
 rtl_netlist_bad3         335bfff  bimini_cir     rtl       n/a       n/a       n/a        n/a    n/a         n/a
 patched_dev5             dc82bc5  bimini_cir     eco       -0.479    -0.831    -0.823     n/a    n/a         n/a
 patched_dev5             dc82bc5  bimini_cir     final     +0.069    0.000     +0.077     0      n/a         n/a
+psign5                   dc82bc5  bimini_cir     signoff   +0.069    0.000     +0.077     0      0           839,822
+pviews6                  527d427  bimini_cir     views     n/a       n/a       n/a        n/a    n/a         n/a
+pviews7                  f52a0a1  bimini_cir     views     n/a       n/a       n/a        n/a    n/a         n/a
+pchecks5                 f52a0a1  bimini_cir     checks    n/a       n/a       n/a        n/a    n/a         n/a
+pschecks5                f52a0a1  bimini_cir     checks    +0.069    n/a       +0.067     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as
@@ -194,7 +199,11 @@ placement estimates for the changed nets. ``rtl_synth``, ``rtl_netlist3``
 and ``rtl_netlist_bad3`` are the rtl check alone on the synthesized netlist
 (the first with a scratch configuration), and ``psign4`` ran at dc82bc5
 on ``patched_dev4``'s database, given by the configuration's ``top_odb``
-entry, which 335bfff commits, and without the variant that it adds. ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
+entry, which 335bfff commits, and without the variant that it adds.
+``psign5`` is the whole run with ``--record`` on ``patched_dev5`` (commit
+of the layout; configuration of 335bfff), ``pviews6`` the views try that
+stopped at the spread table, and ``pschecks5``'s figures are the flat
+timing check's worst setup and hold over both levels. ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
 ``pschecks4``'s WNS and hold are the flat timing check's worst setup and
 hold over both levels. ``slice_check`` reads "same" where its result equals the slice's
 earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,
