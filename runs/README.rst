@@ -203,7 +203,8 @@ entry, which 335bfff commits, and without the variant that it adds.
 ``psign5`` is the whole run with ``--record`` on ``patched_dev5`` (commit
 of the layout; configuration of 335bfff), ``pviews6`` the views try that
 stopped at the spread table, and ``pschecks5``'s figures are the flat
-timing check's worst setup and hold over both levels. ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
+timing check's worst setup and hold over both levels (its block model,
+clock tree and offsets checks had not ended when it was recorded). ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
 ``pschecks4``'s WNS and hold are the flat timing check's worst setup and
 hold over both levels. ``slice_check`` reads "same" where its result equals the slice's
 earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,

@@ -733,3 +733,13 @@ against the script's bound of 1e-6 ns. The script now takes up to
 with one earliest arrival 0.00112 ns late still stops it. ``pviews7``
 wrote the views. ``make layout-checks`` passes (``pchecks5``,
 ``runs/pchecks5.txt``), the reset-domain check with no register listed.
+
+``make signoff-checks`` on ``patched_dev5`` (``pschecks5``, from 07:12 UTC,
+CHECK_THREADS=4): flat timing passes (setup +0.069 ns at slow, hold
++0.067 ns at fast, over both levels and modes) and model boundary passes
+(the slice's models at most 0.009 ns optimistic, setup and hold, both modes
+and corners). The block model check rebuilt the slice's three shift models
+with f52a0a1's scripts, each with the SHA-256 of release 1.1's hand-off,
+and the top's; the block model, clock tree and offsets checks had not ended
+when this was recorded, so the clock-tree and block-model rows of
+signoff/pending keep ``patched_dev2``'s figures.
