@@ -259,10 +259,18 @@ signoff-top:
 signoff-patched: $(SLICE_VIEW_DIR)/cir_slice_antenna.lef
 	$(call signoff_run,bimini_cir_patched)
 
+# The checks that read sign-off's results run side by side in four groups,
+# each with CHECK_THREADS, since none reads what another writes. Clock tree and
+# offsets write the same sink tables, so they share a group and run in turn.
+# Each group's output goes to build/checks/signoff-checks-N.log, and the
+# summary names every check that failed.
+SIGNOFF_CHECK_GROUPS := flat-timing model-boundary block-model clock-tree,offsets
+
+comma := ,
+SIGNOFF_READERS := $(subst $(comma), ,$(SIGNOFF_CHECK_GROUPS))
+
 # Idle power stays ahead of IR drop, which reads the workload's activity.
 # The reset-domain check reads the RTL alone, so it runs with these.
-SIGNOFF_READERS := flat-timing model-boundary block-model clock-tree offsets
-
 layout-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory reset-domains $(TOP_CHECKS) || status=1; \
@@ -271,7 +279,23 @@ layout-checks:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) --no-print-directory checks $(TOP_CHECKS) CHECK_NAMES="$(filter $(SIGNOFF_READERS),$(CHECK_NAMES))"
+	@mkdir -p $(CHECKS_OUT); pids=""; n=0; \
+	for group in $(SIGNOFF_CHECK_GROUPS); do \
+	  n=$$((n + 1)); \
+	  $(MAKE) --no-print-directory checks $(TOP_CHECKS) CHECK_NAMES="$$(echo $$group | tr , ' ')" \
+	    > $(CHECKS_OUT)/signoff-checks-$$n.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	failed=""; n=0; \
+	for group in $(SIGNOFF_CHECK_GROUPS); do \
+	  n=$$((n + 1)); cat $(CHECKS_OUT)/signoff-checks-$$n.log; \
+	  last=$$(grep -E '^CHECKS (PASS|FAIL)' $(CHECKS_OUT)/signoff-checks-$$n.log | tail -n 1); \
+	  case "$$last" in "CHECKS PASS") ;; \
+	    "CHECKS FAIL:"*) failed="$$failed $${last#CHECKS FAIL:}";; \
+	    *) failed="$$failed $$(echo $$group | tr , ' ')";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
 
 # Steps run in order and the first failure stops the run.
 signoff:
