@@ -782,10 +782,10 @@ metal density at either level (``release_1_0``).
 ==============
 
 Release 1.1 adds the clipping count to the frame record as an ECO on the
-layout of release 1.0 (bimini-cir specification, sections 2.5 and 9.3). It is
-not yet cut: its figures will come from one clean-checkout ``make signoff``
-with ``make handoff``, and the rest of these notes describe release 1.0 until
-then. The changes that the chip and the host see are listed below.
+layout of release 1.0 (bimini-cir specification, sections 2.5 and 9.3). Its
+figures come from the clean-checkout run ``release_1_1``
+(``runs/release_1_1.rst``); the sections before this one describe release
+1.0. The changes that the chip and the host see are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -184,6 +184,9 @@ pviews6                  527d427  bimini_cir     views     n/a       n/a       n
 pviews7                  f52a0a1  bimini_cir     views     n/a       n/a       n/a        n/a    n/a         n/a
 pchecks5                 f52a0a1  bimini_cir     checks    n/a       n/a       n/a        n/a    n/a         n/a
 pschecks5                f52a0a1  bimini_cir     checks    +0.069    n/a       +0.067     n/a    n/a         n/a
+r12rel3                  1b28241  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,676
+r12rel3                  1b28241  bimini_cir     signoff   +0.069    0.000     +0.077     0      0           839,820
+r12rel3                  1b28241  bimini_cir     checks    +0.069    n/a       +0.067     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as
@@ -206,7 +209,10 @@ stopped at the spread table, and ``pschecks5``'s figures are the flat
 timing check's worst setup and hold over both levels (its block model,
 clock tree and offsets checks had not ended when it was recorded). ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
 ``pschecks4``'s WNS and hold are the flat timing check's worst setup and
-hold over both levels. ``slice_check`` reads "same" where its result equals the slice's
+hold over both levels. ``r12rel3`` is the clean-checkout ``make signoff`` with ``--record`` and
+``make handoff`` at 1b28241 (``runs/release_1_2_run3.rst``): its hold figures are at fast, the worst
+corner, and its checks row gives the flat timing check's worst setup and
+hold; its block model check failed at one port. ``slice_check`` reads "same" where its result equals the slice's
 earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,
 stopped after round 1, whose figures it gives. The
 DRC column of the hold trials gives the patch route's violations when the
