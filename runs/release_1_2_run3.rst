@@ -135,16 +135,17 @@ shows the paths:
   at the input slew of the constraints.
 
 The model boundary check does not compare ``u_slice0/scan_in[0]``, since its
-worst flat path is that bound, so the slice's own model error at that pin
-is not measured. At the chained slice pins (``u_slice1`` to ``u_slice3``
-``scan_in``), which other slices' outputs drive nearby, the slice's model
-reads 0.004 to 0.007 ns optimistic. The miss is therefore taken to be the
-slice model's error at a pin reached at 0.66 ns of slew, far above the
-slews of the other slice inputs, with the top model's own error on top of
-it. That is a reading of the two reports, not a traced proof: the slice
-model's table at that slew and the top model's share were not measured.
-The mend to try is in the layout: a repeater on ``wire4781``'s net near the
-slice, so that the slice pin sees a slew like the other slice inputs. The
+worst flat path is that bound. A third session between the two, the top's
+routed netlist and sign-off's extraction with the slice's Liberty model
+(``runs/block_model_probe_hier.tcl``), reads 6.183 ns. The 0.013 ns thus
+splits into 0.004 ns of the slice's model at a pin reached at 0.655 ns of
+slew, and 0.009 ns of the top's own model against the top's netlist with
+that slice model. The second share is the larger; the views stage extracts
+the level again for its models (flow/views.tcl), and on a net with 0.5 ns
+of wire and drive delay a small difference between that extraction and
+sign-off's would give such an error. That was not measured. The mend to
+try is in the layout: a repeater on ``wire4781``'s net near the slice, which
+shortens the path's long wire and lowers the slew at the slice pin. The
 limit stays as it is, and the item stays open on its row of
 signoff/pending.
 
