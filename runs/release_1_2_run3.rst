@@ -140,10 +140,12 @@ routed netlist and sign-off's extraction with the slice's Liberty model
 (``runs/block_model_probe_hier.tcl``), reads 6.183 ns. The 0.013 ns thus
 splits into 0.004 ns of the slice's model at a pin reached at 0.655 ns of
 slew, and 0.009 ns of the top's own model against the top's netlist with
-that slice model. The second share is the larger; the views stage extracts
-the level again for its models (flow/views.tcl), and on a net with 0.5 ns
-of wire and drive delay a small difference between that extraction and
-sign-off's would give such an error. That was not measured. The mend to
+that slice model. The second share is the larger. The views stage
+extracts the level again for its models (flow/views.tcl), but the same
+third session with that extraction (``bimini_cir_slow.spef`` of the views
+folder) in place of sign-off's also reads 6.183 ns, so the extraction is
+not the cause; where in the writing of the model the 0.009 ns arises was
+not traced. The mend to
 try is in the layout: a repeater on ``wire4781``'s net near the slice, which
 shortens the path's long wire and lowers the slew at the slice pin. The
 limit stays as it is, and the item stays open on its row of
