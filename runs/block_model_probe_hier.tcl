@@ -8,6 +8,8 @@
 #   CHECK_TOP_NETLIST=build/signoff/bimini_cir_patched/layout/final.v
 #   CHECK_TOP_SPEF=build/signoff/bimini_cir_patched/parasitics/slow_1p08V_125C.spef
 #   sta -threads 4 -no_init -no_splash -exit runs/block_model_probe_hier.tcl
-# Its output is at the end of runs/block_model_probe.txt.
+# Its output is at the end of runs/block_model_probe.txt. Run again with
+# CHECK_TOP_SPEF=build/bimini_cir_patched/views/bimini_cir_slow.spef, the
+# views stage's own extraction, it read the same slack, 6.1832 ns.
 source checks/top_session.tcl
 report_checks -from [get_ports scan_in[0]] -to [get_clocks core_clk] -path_delay max -format full -fields {slew cap} -digits 4
