@@ -13,3 +13,4 @@
 # views stage's own extraction, it read the same slack, 6.1832 ns.
 source checks/top_session.tcl
 report_checks -from [get_ports scan_in[0]] -to [get_clocks core_clk] -path_delay max -format full -fields {slew cap} -digits 4
+report_checks -from [get_ports scan_in[0]] -to [get_clocks core_clk] -path_delay max -format full_clock_expanded -fields {slew cap} -digits 4

@@ -144,11 +144,20 @@ that slice model. The second share is the larger. The views stage
 extracts the level again for its models (flow/views.tcl), but the same
 third session with that extraction (``bimini_cir_slow.spef`` of the views
 folder) in place of sign-off's also reads 6.183 ns, so the extraction is
-not the cause; where in the writing of the model the 0.009 ns arises was
-not traced. The mend to
-try is in the layout: a repeater on ``wire4781``'s net near the slice, which
-shortens the path's long wire and lowers the slew at the slice pin. The
-limit stays as it is, and the item stays open on its row of
+not the cause. The capture clocks differ at the port: ``core_clk``'s
+driving cell gives 0.1066 ns of delay and 0.1549 ns of slew into the routed
+port net in the third session, and 0.1015 ns and 0.1513 ns into the model's lumped
+pin capacitance (0.0841 pF in both), 0.005 ns of the 0.009 ns at the
+port alone; that the rest follows from the slew in the tree behind it is
+a reading, not measured. By the same reading, that port difference enters
+every check against ``core_clk``, and ``scan_in[0]`` misses because the
+slice's share comes on top of it there; other ports were not probed.
+
+Two mends are open: in the layout, a repeater on ``wire4781``'s net near
+the slice, which shortens the long wire and lowers the slew at the slice
+pin, and so the slice model's share; and in the model, the clock port's
+routed net, which the model's lumped capacitance leaves out. Neither was
+tried. The limit stays as it is, and the item stays open on its row of
 signoff/pending.
 
 4 What follows
@@ -158,5 +167,5 @@ signoff/pending.
   model limit at one port by 0.003 ns. Its hand-off was written, but it is
   not a release, and release 1.1, with the four reset and test-mode
   defects, stays current.
-* The next release run needs the layout mend of section 3 and then the
-  same two commands in a clean checkout.
+* The next release run needs a mend of section 3 and then the same two
+  commands in a clean checkout.
