@@ -167,5 +167,8 @@ signoff/pending.
   model limit at one port by 0.003 ns. Its hand-off was written, but it is
   not a release, and release 1.1, with the four reset and test-mode
   defects, stays current.
+* The model boundary check does not compare slice pins whose worst path
+  is a max or min delay, such as ``u_slice0/scan_in[0]``; the slice model's
+  0.004 ns there was found only by the probe of section 3.
 * The next release run needs a mend of section 3 and then the same two
   commands in a clean checkout.
