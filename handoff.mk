@@ -227,9 +227,10 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # and extraction run last. A step written a+b runs a and b side by side,
 # since neither reads what the other writes. Each keeps its thread count, so
 # their results are those of the same steps run in turn. The RTL check of the
-# synthesized netlist stands in for the final netlist's (patched.mk).
+# synthesized netlist stands in for the final netlist's (patched.mk). It runs
+# beside the last checks, so that the run gives its result whatever they find.
 SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice+patched-layout signoff-patched+layout-checks \
-                 signoff-checks patched-rtl-netlist
+                 patched-rtl-netlist+signoff-checks
 
 top-layout:
 	@for stage in $(filter-out views,$(STAGES)); do \
