@@ -209,11 +209,12 @@ stopped at the spread table, and ``pschecks5``'s figures are the flat
 timing check's worst setup and hold over both levels (its block model,
 clock tree and offsets checks had not ended when it was recorded). ``pdrc2`` is the drc check that ``psign2`` left out, run on its own, and
 ``pschecks4``'s WNS and hold are the flat timing check's worst setup and
-hold over both levels. ``r12rel3`` is the clean-checkout ``make signoff`` with ``--record`` and
-``make handoff`` at 1b28241 (``runs/release_1_2_run3.rst``): its hold figures are at fast, the worst
+hold over both levels. ``r12rel3`` is the clean-checkout ``make
+signoff`` with ``--record`` and ``make handoff`` at 1b28241
+(``runs/release_1_2_run3.rst``): its hold figures are at fast, the worst
 corner, and its checks row gives the flat timing check's worst setup and
-hold; its block model check failed at one port. ``slice_check`` reads "same" where its result equals the slice's
-earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,
+hold; its block model check failed at one port. ``slice_check`` reads
+"same" where its result equals the slice's earlier build byte for byte. ``layout6b`` is patched_dev2's first eco run,
 stopped after round 1, whose figures it gives. The
 DRC column of the hold trials gives the patch route's violations when the
 trial was stopped (0 where the route ended clean).

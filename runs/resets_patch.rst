@@ -747,15 +747,8 @@ signoff/pending keep ``patched_dev2``'s figures.
 15 Clean-checkout run
 ---------------------
 
-``r12rel3`` is ``SIGNOFF_ARGS=--record make signoff`` and ``make handoff``
-in a clean clone of 1b28241 (``runs/release_1_2_run3.rst``). Its patched
-top has ``patched_dev5``'s figures: the eco stage's rounds read the same
-slacks, sign-off gives SIGNOFF OPEN with rtl open on its 'tool:' row and
-writes the same record, and the final picture is the same file. Its project
-checks measure what ``pschecks5`` did not finish: clock tree and offsets
-pass (core_clk 4.411 ns, smp_clk 2.585 ns, host_clk 1.387 ns; 49 offsets, at
-most 0.599 ns), and the block model check passes in shift mode (at most
-0.004 ns, where ``patched_dev2`` missed) and misses at one functional bound,
-``scan_in[0]`` at slow, by 0.013 ns against 0.010 ns (section 3 of that
-record). The clock-tree row left signoff/pending, and the block-model row
-now gives that miss.
+``r12rel3``, ``SIGNOFF_ARGS=--record make signoff`` and ``make handoff`` in
+a clean clone of 1b28241, repeats ``patched_dev5``'s layout and sign-off and
+runs the checks that ``pschecks5`` did not finish: clock tree and offsets
+pass, and the block model check misses at one functional bound. Its record
+is ``runs/release_1_2_run3.rst``.
