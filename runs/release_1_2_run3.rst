@@ -13,7 +13,8 @@ handoff`` then ran (exit 0, 02:11 UTC), and so did the step after
 UTC), by hand in the same clone, since ``make signoff`` stops at its first
 failure. The run is therefore not a release: release 1.1 stays current.
 
-Times are the files' times in the clone (UTC).
+Times are the files' times in the clone (UTC). The verdict lines of each
+step are in ``runs/r12rel3.txt``.
 
 1 Steps
 =======
