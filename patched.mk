@@ -115,6 +115,7 @@ patched-eco: export ECO_CONE_NETLIST := $(PATCHED_CONES)/1_synth.v
 patched-eco: export ECO_CONE_REGISTERS := u_first_path.mag_a_s2* u_first_path.mag_b_s2*
 patched-eco: export ECO_SLOW_NET_SLEW := 1.0
 patched-eco: export ECO_PORT_BUFFERS := scan_in*
+patched-eco: export ECO_CLOCK_PORT_BUFFERS := core_clk
 
 $(PATCHED_TARGETS): patched-%: $(PATCHED)/design.json $(PATCHED_SDC)
 	$(PATCHED_FLOW) $*

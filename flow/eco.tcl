@@ -874,6 +874,24 @@ while 1 {
     buffer_port test_mode sg13g2_buf_8
   }
 
+  # A level that lists clock ports in ECO_CLOCK_PORT_BUFFERS gives each an
+  # sg13g2_buf_8 at its pin for all its loads, so that the port drives one
+  # pin and no routed wire. A timing model gives a clock port one lumped
+  # capacitance and measures its arcs and checks from an ideal edge at the
+  # pin. At the patched top core_clk drove 0.0841 pF, mostly wire, to the
+  # clock mux: the constraints' driving cell took 0.1066 ns into that routed
+  # net and 0.1015 ns into the model's lumped pin, and the pin to the mux
+  # output took 0.4529 ns behind that cell against 0.4696 ns from an ideal
+  # edge at the same slew, so the level's own functional model at slow put
+  # core_clk's capture 0.012 ns later than its netlist did (patched_dev6
+  # probe, runs/block_model_probe.txt).
+  if {$round == 1 && [info exists ::env(ECO_CLOCK_PORT_BUFFERS)]} {
+    foreach port $::env(ECO_CLOCK_PORT_BUFFERS) {
+      buffer_port $port sg13g2_buf_8
+      puts "eco round $round: sg13g2_buf_8 at the pin of clock port $port"
+    }
+  }
+
   # A level that lists input ports in ECO_PORT_BUFFERS gives each an
   # sg13g2_buf_4 at its pin for all its loads. At the patched top, scan_in[3]
   # drove 816 um of wire (0.148 pF) to its first repeater, and the level's
