@@ -19,7 +19,7 @@ TOP_CHECKS := TOP_DB=$(HANDOFF_TOP)/6_final.odb TOP_NETLIST=$(HANDOFF_TOP)/6_fin
               TOP_SIGNOFF=$(HANDOFF_SIGNOFF) BLOCK_VIEWS_DIR=$(HANDOFF_TOP)/views \
               RESET_DESIGN=$(PATCHED)/design.json IDLE_BENCH=$(PATCHED)/tb/bimini_cir_tb.sv TOP_SDC=$(PATCHED_SDC)
 
-.PHONY: handoff handoff-slice handoff-top signoff signoff-slice signoff-top signoff-patched top-layout \
+.PHONY: signoff-slice-views handoff handoff-slice handoff-top signoff signoff-slice signoff-top signoff-patched top-layout \
         layout-checks signoff-checks antenna-views shift-views
 
 # -----------------------------------------------------------------------------
@@ -229,7 +229,7 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # their results are those of the same steps run in turn. The RTL check of the
 # synthesized netlist stands in for the final netlist's (patched.mk). It runs
 # beside the last checks, so that the run gives its result whatever they find.
-SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice+patched-layout signoff-patched+layout-checks \
+SIGNOFF_STEPS := $(addprefix slice-,$(STAGES)) signoff-slice-views+patched-layout signoff-patched+layout-checks \
                  patched-rtl-netlist+signoff-checks
 
 top-layout:
@@ -252,6 +252,11 @@ endef
 
 signoff-slice:
 	$(call signoff_run,cir_slice)
+
+# The slice's shift views read the slice's layout alone, so in make signoff
+# they follow the slice's sign-off beside the top's layout, instead of
+# delaying the block model check, which reads them.
+signoff-slice-views: signoff-slice $(SLICE_VIEW_DIR)/cir_slice_shift_slow.lib
 
 signoff-top:
 	$(call signoff_run,bimini_cir)
