@@ -43,19 +43,19 @@ bimini_cir_patched-final,bench_idle_start_ns,8022.5
 bimini_cir_patched-final,bench_input_rate_pct,100
 bimini_cir_patched-final,bench_workload_end_ns,152322
 bimini_cir_patched-final,bench_workload_start_ns,6022.5
-bimini_cir_patched-final,cell_area_um2,839822
+bimini_cir_patched-final,cell_area_um2,839715
 bimini_cir_patched-final,core_area_um2,7.20278e+06
 bimini_cir_patched-final,die_area_um2,7.53298e+06
 bimini_cir_patched-final,excepted_endpoints,1436
 bimini_cir_patched-final,exceptions,21
-bimini_cir_patched-final,hold_slack_ns,0.076863
+bimini_cir_patched-final,hold_slack_ns,0.067037
 bimini_cir_patched-final,max_delays_ns,5
 bimini_cir_patched-final,period_ns,7.1428
-bimini_cir_patched-final,power_mw,169.818
-bimini_cir_patched-final,setup_slack_ns,0.069427
+bimini_cir_patched-final,power_mw,169.857
+bimini_cir_patched-final,setup_slack_ns,0.050504
 bimini_cir_patched-final,synth_cells,30810
 bimini_cir_patched-final,timed_endpoints,38126
-bimini_cir_patched-final,wire_length_um,3.86288e+06
+bimini_cir_patched-final,wire_length_um,3.86274e+06
 cir_slice,bench_cycles,21603
 cir_slice,bench_idle_end_ns,48002.5
 cir_slice,bench_idle_start_ns,8002.5
