@@ -40,4 +40,6 @@ Verdicts (``runs/signoff.csv`` written by ``--record``):
   and offsets (49 core_clk sinks).
 
 The lock check reads "not applicable" in a clone away from the locked
-limits; it was not run this time beside them at a44b29d.
+limits. ``signoff run ... --only lock`` in the development checkout, beside
+them, at 82fb0fe (same limits and configurations as a44b29d) passes: 3 of
+3 items for the slice, 2 of 2 for the patched top.
