@@ -187,6 +187,10 @@ pschecks5                f52a0a1  bimini_cir     checks    +0.069    n/a       +
 r12rel3                  1b28241  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,676
 r12rel3                  1b28241  bimini_cir     signoff   +0.069    0.000     +0.077     0      0           839,820
 r12rel3                  1b28241  bimini_cir     checks    +0.069    n/a       +0.067     n/a    n/a         n/a
+patched_dev6             a44b29d  bimini_cir     eco       +0.051    0.000     +0.067     n/a    n/a         n/a
+r12rel4                  a44b29d  cir_slice      signoff   +0.211    0.000     +0.067     0      0           303,676
+r12rel4                  a44b29d  bimini_cir     signoff   +0.051    0.000     +0.067     0      0           839,715
+r12rel4                  a44b29d  bimini_cir     checks    +0.051    n/a       +0.067     n/a    n/a         n/a
 ======================== ======== ============== ========= ========= ========= ========== ====== =========== =============
 
 A commit marked * ran with trial scripts on that commit, not committed as

@@ -39,7 +39,7 @@ Verdicts (``runs/signoff.csv`` written by ``--record``):
   ns against 5.1 ns, skew 0.690 ns; smp_clk 2.563 ns, host_clk 1.387 ns)
   and offsets (49 core_clk sinks).
 
-The lock check reads "not applicable" in a clone away from the locked
+Verdict lines in ``runs/r12rel4.txt``. The lock check reads "not applicable" in a clone away from the locked
 limits. ``signoff run ... --only lock`` in the development checkout, beside
 them, at 82fb0fe (same limits and configurations as a44b29d) passes: 3 of
 3 items for the slice, 2 of 2 for the patched top.
